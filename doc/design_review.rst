@@ -1,0 +1,160 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. The reviewers
+had no part in the plan and worked concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each finding below gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the test or run
+that covers it. A second review of the revised plan gave DR9 to DR14.
+
+The chip testbench runs are named workload, mbist, resets, ring, backpressure, deadline
+and tap. ``make check-model`` compares the model's frames with an independent DST
+decoder. ``scripts/check_floorplan`` holds the placed design to the floorplan and scan
+targets, and ``signoff run`` checks timing in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - The plan coded the channels one after another. A DST decoder runs one coder state
+       over bit 0 of channels 0 to 5, then bit 1, and so on, so from the second symbol
+       on it would decode with the wrong channel's filter and probability. Reordering
+       the output would need about 23 KB against the FIFO's 4 KB.
+     - high
+     - Pass 1 stays per channel. Pass 2 runs once per frame over the six channels, one
+       channel bit per cycle, through one coder. The filter holds six coefficient banks
+       and six histories, and the packer writes all filters and tables before the coded
+       data. This costs about 9,000 cells at order 128, so ``MAX_ORDER`` starts at 100.
+     - workload (every frame decoded by the model), ``make check-model``
+   * - DR2
+     - ``tdo`` was timed against the rising edge of ``tck``. Launched on the falling edge
+       with a 25 ns output delay, it had to reach the pin 25 ns after launch, which
+       leaves no room for clock-to-output and 4.2 ns of pad delay into 10 pF. The slack
+       was about -5 ns in ``func``, ``capture`` and ``mbist``.
+     - high
+     - ``tdo`` is launched on the falling edge, as IEEE 1149.1 requires, and its output
+       delay is taken against that falling edge. The interface states where the tester
+       strobes ``tdo``.
+     - ``signoff run``, timing of ``tdo`` in ``func``, ``capture`` and ``mbist``
+   * - DR3
+     - Four macros were rotated in the first floorplan. Their Metal4 supply stripes then
+       run horizontally, parallel to the Metal5 straps, so no strap crosses a supply
+       pin and grid, IR and LVS fail for them.
+     - high
+     - No macro is rotated. The macros stand in three rows in R0 and MX, with their pin
+       edges facing two logic bands and a central column.
+     - ``signoff run`` (macro and grid checks on all ten macros),
+       ``scripts/check_floorplan`` (orientations)
+   * - DR4
+     - The IR bar was held on the functional workload alone. All-macro MBIST draws about
+       80 mW in the macros against about 13 mW at the functional peak, so a grid that
+       meets 1.6% on the workload can reach about 4% at 1.25 times MBIST power, and the
+       current sits elsewhere, so scaling by total power is wrong.
+     - medium
+     - The 1.6% sign-off bar stays, with power windowed on the processing phase. A
+       script of the project's own runs static IR on the MBIST, shift and functional-peak
+       activity, each at 1.25 times, and holds each rail to 2%. The core ring and pad
+       connections are sized from the MBIST current.
+     - ``signoff run`` (1.6% on the workload). The IR script in each mode: not yet
+       covered.
+   * - DR5
+     - MBIST started through the TAP during encoding stops the functional ports for
+       about 21,000 cycles. Framer writes are lost, March C- leaves every word at 0, and
+       the encoder sends a wrong frame with ``out_error`` low. A ``BIST_EN`` change next
+       to a functional access also breaks the macros' datasheet rule.
+     - medium
+     - A start is accepted only while encoding is disabled and the sequencer idle, and a
+       refused start shows in the status. The wrappers hold ``MEN`` and ``BIST_MEN`` low
+       for a cycle on each side of a ``BIST_EN`` change. Encoding resumes only through a
+       new enable, which restarts the framer and clears the FIFO pointers.
+     - mbist
+   * - DR6
+     - A ring reset during a register write cleared the address and data flops. A reset
+       within about one core cycle after the request rose let the core act on the
+       cleared values and write 0 to register 0.
+     - medium
+     - Four-phase request and acknowledge, with the core acting once on a rising
+       request, and address and data holding registers outside the ring reset. An
+       access cut short lands whole or not at all.
+     - resets (``ring_rst_n`` in each core cycle of a register write), ring
+   * - DR7
+     - ``trst_n`` was released through a two-flop synchronizer on ``tck``. The TAP then
+       ignored the first two ``tck`` edges after the release, so a tester that releases
+       TRST with TCK stopped and walks to Shift-IR ends in Run-Test/Idle, and IDCODE and
+       the MBIST start fail.
+     - medium
+     - ``trst_n`` resets the controller and the instruction register directly, asserted
+       and released asynchronously. Test-Logic-Reset holds while ``tms`` is high, and the
+       crossing list gives that reason.
+     - tap (``trst_n`` released with ``tck`` stopped, IDCODE read on the first edges),
+       resets
+   * - DR8
+     - The cell limit of 64,000 allows 96,000 synthesized cells, three times the planned
+       size, and with them a larger outline at RTL freeze.
+     - low
+     - None. The figure is a ceiling, because synthesis settings alone move the count
+       by half. The planned size is reached through ``MAX_ORDER`` at first synthesis,
+       and the outline is computed from the measured area at RTL freeze.
+     - ``signoff run`` (cell ceiling). The count recorded at first synthesis and at RTL
+       freeze: not yet covered.
+   * - DR9
+     - The plan sent a frame as plain DSD when coding would make it longer, but the
+       coded length is known only after the last symbol. By then most of the coded
+       frame has left through the 4 KB FIFO, so an incompressible frame can be neither
+       cut back nor replaced.
+     - high
+     - Pass 2 runs twice. The count pass measures the coded length with the output
+       dropped, the frame type is chosen, and the coding pass then codes the frame into
+       the FIFO, or the plain frame is read from the rings. A coded frame takes about
+       762,400 cycles against 1,000,000.
+     - workload (``frame_cycles``), ``make check-model`` (coded and plain frames)
+   * - DR10
+     - Nothing kept metal and active fill out of the keep-out. The fill step runs after
+       routing and fills empty areas first, so the keep-out would be filled.
+     - medium
+     - The kit's no-fill layers are drawn over the keep-out, and the final filled GDS is
+       checked for fill inside it.
+     - ``scripts/check_floorplan`` (no rows, cells or wires in the keep-out). The check
+       of the filled GDS: not yet covered, because the GDS stage is not built yet.
+   * - DR11
+     - The output port carried bytes with ``out_valid`` alone. Frame lengths vary and
+       the coded data has no byte-aligned sync pattern, so a receiver that starts late,
+       or resumes after a bad frame, cannot find where a frame begins or ends.
+     - high
+     - Each frame is preceded by a header word with a 0xA5 mark, the bad and plain flags
+       and the length in bytes, and is padded with zeros to a whole word.
+     - workload (stream parsed by its headers), backpressure, deadline
+   * - DR12
+     - Coded bytes can still wait in the FIFO or the output port when the sequencer is
+       idle, for example while ``out_ready`` is low. An MBIST start overwrites every FIFO
+       word, and a new enable clears the FIFO pointers, so either would destroy the frame
+       without an error.
+     - medium
+     - Both are refused unless the FIFO is empty and the output port idle, and the
+       refusal shows in the status. A core reset still discards the FIFO contents, on
+       purpose.
+     - mbist, backpressure
+   * - DR13
+     - ``tdo`` was driven at all times, against IEEE 1149.1, so it fights any other driver
+       on a shared line and fails a tester's high-impedance check.
+     - medium
+     - ``tdo`` uses a three-state pad (``sg13g2_IOPadTriOut16mA``) whose enable is set
+       only in Shift-DR and Shift-IR. Data and enable change on the falling edge of
+       ``tck``.
+     - tap
+   * - DR14
+     - The 25 ns output delay of ``tdo`` against the falling edge only requires ``tdo`` at
+       the pad by the next rising edge, the tester's sampling edge. A layout that meets
+       it can present ``tdo`` at the instant the tester samples.
+     - medium
+     - A bound of 15 ns from the falling edge of ``tck`` at its pad to ``tdo`` at its pad
+       is added to the 25 ns budget, which leaves the tester 10 ns.
+     - ``signoff run``, timing of ``tdo`` in ``func``, ``capture`` and ``mbist``
