@@ -24,23 +24,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.8419, "target_ns": 9.8419},
-    {"port": "ring_clk", "period_ns": 80.0, "target_ns": 80.0},
-    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 9.8419,
+      "target_ns": 9.8419
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 80.0,
+      "target_ns": 80.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dst_chip_tb",
-    "files": ["tb/dst_chip_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/dst_chip_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=mbist", "+test=resets +seed=1", "+test=ring", "+test=backpressure", "+test=deadline", "+test=tap"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=resets +seed=1",
+      "+test=ring",
+      "+test=backpressure +seed=2",
+      "+test=deadline +seed=3",
+      "+test=tap",
+      "+test=noise"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dst_model.py",
@@ -51,7 +90,18 @@
     "RM_IHPSG13_2P_1024x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["sdc/dst_chip_func.sdc"]},
-  "goal": {"figure": "frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "sdc/dst_chip_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
