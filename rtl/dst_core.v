@@ -99,6 +99,7 @@ module dst_core #(
     wire [23:0] frame_cycles;
     wire [47:0] orders;
     wire [41:0] table_lens;
+    wire        error_flag;
 
     dst_ring_if u_ring_if (
         .ring_clk   (ring_clk),
@@ -135,7 +136,7 @@ module dst_core #(
         .enable         (enable),
         .restart        (restart),
         .mbist_allowed  (mbist_allowed),
-        .out_error      (out_error),
+        .out_error      (error_flag),
         .seq_idle       (seq_idle),
         .fifo_empty     (fifo_empty),
         .port_idle      (port_idle),
@@ -825,9 +826,11 @@ module dst_core #(
         .fifo_rdata  (fifo_b_rdata),
         .fifo_rvalid (fifo_b_rvalid),
         .ready_sync  (out_ready_sync),
+        .error_flag  (error_flag),
         .out_clk     (out_clk),
         .out_data    (out_data),
-        .out_valid   (out_valid)
+        .out_valid   (out_valid),
+        .out_error   (out_error)
     );
 
 endmodule

@@ -13,21 +13,27 @@ module dst_out_port (
     input  wire [31:0] fifo_rdata,
     input  wire        fifo_rvalid,
     input  wire        ready_sync,
+    input  wire        error_flag,
     output reg         out_clk,
     output reg  [7:0]  out_data,
-    output reg         out_valid
+    output reg         out_valid,
+    output reg         out_error
 );
 
     reg [1:0]  phase;
     reg [31:0] word;
     reg        word_held;
+    reg [31:0] next_word;
+    reg        next_held;
     reg        read_pending;
     reg [1:0]  byte_index;
 
     wire launch;
+    wire word_done;
+    wire load_word;
 
     assign fifo_empty = (wr_ptr == rd_ptr);
-    assign idle = !word_held && !read_pending && !out_valid;
+    assign idle = !word_held && !next_held && !read_pending && !out_valid;
     assign fifo_we = 1'b0;
     assign fifo_addr = rd_ptr[9:0];
     assign fifo_wdata = 32'd0;
@@ -44,6 +50,8 @@ module dst_out_port (
     end
 
     assign launch = (phase == 2'd0) && word_held && ready_sync;
+    assign word_done = launch && (byte_index == 2'd3);
+    assign load_word = fifo_rvalid && (!word_held || word_done);
 
     // word fetch
     always @(posedge clk or negedge rst_n) begin
@@ -59,7 +67,8 @@ module dst_out_port (
             fifo_req <= 1'b0;
             if (fifo_rvalid)
                 read_pending <= 1'b0;
-            if (!word_held && !read_pending && !fifo_req && !fifo_empty) begin
+            // one word ahead, so that a byte leaves in every out_clk period
+            if (!next_held && !read_pending && !fifo_req && !fifo_empty) begin
                 fifo_req <= 1'b1;
                 read_pending <= 1'b1;
             end
@@ -69,37 +78,52 @@ module dst_out_port (
     end
 
     always @(posedge clk) begin
-        if (fifo_rvalid)
+        if (load_word)
             word <= fifo_rdata;
+        else if (word_done && next_held)
+            word <= next_word;
         else if (launch)
             word <= {word[23:0], 8'd0};
+
+        if (fifo_rvalid && !load_word)
+            next_word <= fifo_rdata;
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_held <= 1'b0;
+            next_held <= 1'b0;
             byte_index <= 2'd0;
         end else if (fifo_clear) begin
             word_held <= 1'b0;
+            next_held <= 1'b0;
             byte_index <= 2'd0;
-        end else if (fifo_rvalid) begin
-            word_held <= 1'b1;
-            byte_index <= 2'd0;
-        end else if (launch) begin
-            byte_index <= byte_index + 2'd1;
-            if (byte_index == 2'd3)
-                word_held <= 1'b0;
+        end else begin
+            if (launch)
+                byte_index <= byte_index + 2'd1;
+
+            if (load_word)
+                word_held <= 1'b1;
+            else if (word_done)
+                word_held <= next_held;
+
+            if (fifo_rvalid && !load_word)
+                next_held <= 1'b1;
+            else if (word_done && !load_word)
+                next_held <= 1'b0;
         end
     end
 
-    // byte launch
+    // byte launch, with out_error on the same phase so that the out_clk multicycle holds for it too
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_data <= 8'd0;
             out_valid <= 1'b0;
+            out_error <= 1'b0;
         end else if (phase == 2'd0) begin
             out_valid <= launch;
             out_data <= launch ? word[31:24] : 8'd0;
+            out_error <= error_flag;
         end
     end
 
