@@ -22,12 +22,12 @@ bit is s = 2x - 1.
 Autocorrelation
 ---------------
 
-For each channel the correlator counts agreements at lags 1 to 128::
+For each channel the correlator counts agreements at lags 1 to ``MAX_ORDER``::
 
     A[k] = number of n in [k, N-1] with x[n] == x[n-k]       (16-bit count)
     r[k] = 2*A[k] - (N - k),   r[0] = N                      (17-bit signed)
 
-All 128 lags are counted, although only lags up to the maximum order are used.
+Only the lags that a filter of ``MAX_ORDER`` taps can use are counted.
 
 Levinson-Durbin recursion
 -------------------------

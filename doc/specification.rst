@@ -49,8 +49,8 @@ All datapath units run on ``clk``.
      - ``u_ring0`` to ``u_ring5``
    * - Autocorrelation
      - ``dst_autocorr``
-     - One bit per cycle against a 128-bit history, 128 lag counters of 16 bits,
-       writes lags 1 to 128.
+     - One bit per cycle against a history of ``MAX_ORDER`` bits, one 16-bit lag
+       counter per lag, writes lags 1 to ``MAX_ORDER``.
      - acf RAM
    * - Levinson-Durbin solver
      - ``dst_levinson``
@@ -137,7 +137,7 @@ The coder's range update (an 8-by-8 multiply, a 12-bit subtract and the renormal
 shift) is a true one-cycle loop. The symbol and its probability arrive a cycle early,
 so both candidate ranges and their shift counts are computed in parallel and one is
 selected. The filter's adder tree and the correlator's broadcast of the newest bit to
-128 lags are feed-forward and are pipelined, with the newest bit registered in several
+every lag counter are feed-forward and are pipelined, with the newest bit registered in several
 copies.
 
 
@@ -264,7 +264,7 @@ ring word that holds bit 0 of the frame. Unused bits are 0.
        further on, and the first frame after an enable starts at word 0.
    * - acf RAM
      - 128 x (*ch* mod 2) + *k* - 1
-     - *A*\ [*k*] in [15:0], for lags *k* = 1 to 128
+     - *A*\ [*k*] in [15:0], for lags *k* = 1 to ``MAX_ORDER``
    * - table RAM
      - 80 *ch* + *j*, *j* = 0 to 63
      - *c*\ [2\ *j*] in [8:0] and *c*\ [2\ *j* + 1] in [24:16], two's complement. All 64

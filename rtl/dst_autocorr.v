@@ -4,202 +4,193 @@ module dst_autocorr (
     input  wire        start,
     input  wire [2:0]  channel,
     input  wire [9:0]  base,
-    output reg         busy,
+    output wire        busy,
     output reg         done,
-    output reg         rd_req,
-    output reg  [9:0]  rd_addr,
+    output wire        rd_req,
+    output wire [9:0]  rd_addr,
     input  wire        rd_grant,
     input  wire        rd_valid,
     input  wire [63:0] rd_data,
-    output reg         acf_req,
+    output wire        acf_req,
     output wire        acf_we,
-    output reg  [7:0]  acf_addr,
+    output wire [7:0]  acf_addr,
     output wire [47:0] acf_wdata,
     input  wire        acf_grant
 );
 
     localparam LAGS = 128;
-    localparam WORDS = 588;
     localparam COPIES = 8;
+    localparam [15:0] LAST_BIT = 16'd37631;
+    localparam [9:0] FRAME_WORDS = 10'd588;
 
-    // frame read state
-    reg        streaming;
-    reg [9:0]  words_requested;
-    reg        read_pending;
-    reg [63:0] current_word;
-    reg        current_valid;
-    reg [63:0] next_word;
-    reg        next_valid;
-    reg [5:0]  bit_position;
-    reg [9:0]  words_used;
-    reg        slot;
+    reg         streaming;
+    reg         writing;
+    reg         shift_out;
+    reg         slot;
+    reg  [9:0]  unit_base;
+    reg  [15:0] bit_index;
+    reg  [6:0]  write_index;
 
-    wire take_bit = streaming & current_valid;
-    wire last_bit_of_word = take_bit & (bit_position == 6'd63);
-    wire last_word = (words_used == WORDS - 1);
+    // ring words, a current word shifting out LSB first and one prefetched word
+    reg  [63:0] cur;
+    reg  [63:0] pref;
+    reg         cur_valid;
+    reg         pref_full;
+    reg         req_pending;
+    reg         outstanding;
+    reg  [9:0]  fetch_word;
+    reg  [9:0]  fetch_addr;
+    wire        fire;
+    wire        word_end;
+    wire        cur_load;
+    wire        fetch_start;
+
+    assign fire = streaming & cur_valid;
+    assign word_end = bit_index[5:0] == 6'd63;
+    assign cur_load = pref_full & (~cur_valid | (fire & word_end));
+    assign fetch_start = streaming & (fetch_word != FRAME_WORDS) & ~req_pending & ~outstanding & ~pref_full;
+    assign rd_req = req_pending;
+    assign rd_addr = fetch_addr;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy <= 1'b0;
             streaming <= 1'b0;
             slot <= 1'b0;
-        end else if (start && !busy) begin
-            busy <= 1'b1;
+            unit_base <= 10'd0;
+            bit_index <= 16'd0;
+            cur_valid <= 1'b0;
+            pref_full <= 1'b0;
+            req_pending <= 1'b0;
+            outstanding <= 1'b0;
+            fetch_word <= 10'd0;
+            fetch_addr <= 10'd0;
+        end else if (start) begin
             streaming <= 1'b1;
             slot <= channel[0];
+            unit_base <= base;
+            bit_index <= 16'd0;
+            cur_valid <= 1'b0;
+            pref_full <= 1'b0;
+            req_pending <= 1'b0;
+            outstanding <= 1'b0;
+            fetch_word <= 10'd0;
         end else begin
-            if (last_bit_of_word && last_word)
-                streaming <= 1'b0;
-            if (done)
-                busy <= 1'b0;
-        end
-    end
-
-    // word prefetch
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rd_req <= 1'b0;
-            rd_addr <= 10'd0;
-            words_requested <= 10'd0;
-            read_pending <= 1'b0;
-        end else if (start && !busy) begin
-            rd_req <= 1'b1;
-            rd_addr <= base;
-            words_requested <= 10'd0;
-            read_pending <= 1'b0;
-        end else begin
-            if (rd_req && rd_grant) begin
-                rd_req <= 1'b0;
-                read_pending <= 1'b1;
-                words_requested <= words_requested + 10'd1;
-            end else if (!rd_req && !read_pending && !next_valid && streaming && words_requested != WORDS) begin
-                rd_req <= 1'b1;
-                rd_addr <= rd_addr + 10'd1;
+            if (fire) begin
+                bit_index <= bit_index + 16'd1;
+                if (bit_index == LAST_BIT)
+                    streaming <= 1'b0;
             end
-            if (rd_valid)
-                read_pending <= 1'b0;
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            current_valid <= 1'b0;
-            next_valid <= 1'b0;
-            bit_position <= 6'd0;
-            words_used <= 10'd0;
-        end else if (start && !busy) begin
-            current_valid <= 1'b0;
-            next_valid <= 1'b0;
-            bit_position <= 6'd0;
-            words_used <= 10'd0;
-        end else begin
-            if (take_bit)
-                bit_position <= bit_position + 6'd1;
-            if (last_bit_of_word)
-                words_used <= words_used + 10'd1;
-
-            if (rd_valid && (!current_valid || last_bit_of_word) && !next_valid)
-                current_valid <= 1'b1;
-            else if (last_bit_of_word)
-                current_valid <= next_valid;
-
-            if (rd_valid && current_valid && !last_bit_of_word)
-                next_valid <= 1'b1;
-            else if (last_bit_of_word)
-                next_valid <= rd_valid & next_valid;
+            cur_valid <= (cur_valid & ~(fire & word_end)) | cur_load;
+            pref_full <= (pref_full & ~cur_load) | rd_valid;
+            outstanding <= (outstanding & ~rd_valid) | (req_pending & rd_grant);
+            if (fetch_start) begin
+                req_pending <= 1'b1;
+                fetch_addr <= unit_base + fetch_word;
+                fetch_word <= fetch_word + 10'd1;
+            end else if (rd_grant) begin
+                req_pending <= 1'b0;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (rd_valid && (!current_valid || last_bit_of_word) && !next_valid)
-            current_word <= rd_data;
-        else if (last_bit_of_word)
-            current_word <= next_word;
-
-        if (rd_valid && current_valid && !last_bit_of_word)
-            next_word <= rd_data;
+        if (cur_load)
+            cur <= pref;
+        else if (fire)
+            cur <= {1'b0, cur[63:1]};
+        if (rd_valid)
+            pref <= rd_data;
     end
 
-    // newest bit in several copies to split its fanout over the lags
-    (* keep *) reg [COPIES-1:0] newest;
-    reg                         newest_valid;
+    // newest bit in several copies, so that each copy drives sixteen lags
+    (* keep = "true" *) reg [COPIES-1:0] newest;
+    reg  [LAGS-1:0] history;
+    reg  [LAGS-1:0] reach;
+    reg             counting;
+    reg             have_previous;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             newest <= {COPIES{1'b0}};
-            newest_valid <= 1'b0;
-        end else begin
-            newest <= {COPIES{current_word[bit_position]}};
-            newest_valid <= take_bit;
-        end
-    end
-
-    // history and lag counters
-    reg [LAGS-1:0] history;
-    reg [LAGS-1:0] history_valid;
-    reg [16*LAGS-1:0] agreements;
-    reg            unloading;
-    reg [7:0]      unload_count;
-    reg            drained;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
             history <= {LAGS{1'b0}};
-            history_valid <= {LAGS{1'b0}};
-        end else if (start && !busy) begin
-            history_valid <= {LAGS{1'b0}};
-        end else if (newest_valid) begin
-            history <= {history[LAGS-2:0], newest[0]};
-            history_valid <= {history_valid[LAGS-2:0], 1'b1};
+            reach <= {LAGS{1'b0}};
+            counting <= 1'b0;
+            have_previous <= 1'b0;
+        end else if (start) begin
+            reach <= {LAGS{1'b0}};
+            counting <= 1'b0;
+            have_previous <= 1'b0;
+        end else begin
+            counting <= fire;
+            if (fire) begin
+                newest <= {COPIES{cur[0]}};
+                history <= {history[LAGS-2:0], newest[0]};
+                reach <= {reach[LAGS-2:0], have_previous};
+                have_previous <= 1'b1;
+            end
         end
     end
 
-    genvar lag;
+    // lag counters, shifted out towards lag 1 after the pass, which also clears them
+    wire [16*LAGS-1:0] counters;
+
+    genvar k;
     generate
-        for (lag = 0; lag < LAGS; lag = lag + 1) begin : g_lag
-            wire agree = (newest[lag / (LAGS / COPIES)] == history[lag]) & history_valid[lag];
+        for (k = 0; k < LAGS; k = k + 1) begin : lag
+            reg  [15:0] count;
+            wire        agree;
+            wire [15:0] next_lag;
+
+            assign agree = counting & reach[k] & (newest[k / (LAGS / COPIES)] == history[k]);
+
+            if (k == LAGS - 1) begin : tail
+                assign next_lag = 16'd0;
+            end else begin : link
+                assign next_lag = counters[16*(k+1) +: 16];
+            end
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
-                    agreements[16*lag +: 16] <= 16'd0;
-                else if (start && !busy)
-                    agreements[16*lag +: 16] <= 16'd0;
-                else if (unloading && acf_grant)
-                    agreements[16*lag +: 16] <= (lag == LAGS - 1) ? 16'd0 : agreements[16*((lag + 1) % LAGS) +: 16];
-                else if (newest_valid && agree)
-                    agreements[16*lag +: 16] <= agreements[16*lag +: 16] + 16'd1;
+                    count <= 16'd0;
+                else if (shift_out)
+                    count <= next_lag;
+                else
+                    count <= count + {15'd0, agree};
             end
+
+            assign counters[16*k +: 16] = count;
         end
     endgenerate
 
-    // unload lags 1 to 128 into the acf slot
+    // writes of A[1..128] to the slot of the channel, every other cycle so that the chain shifts from a register
+    assign acf_req = writing & ~shift_out;
     assign acf_we = 1'b1;
-    assign acf_wdata = {32'd0, agreements[15:0]};
+    assign acf_addr = {slot, write_index};
+    assign acf_wdata = {32'd0, counters[15:0]};
+    assign busy = streaming | counting | writing;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            drained <= 1'b0;
-            unloading <= 1'b0;
-            unload_count <= 8'd0;
-            acf_req <= 1'b0;
-            acf_addr <= 8'd0;
+            writing <= 1'b0;
+            shift_out <= 1'b0;
+            write_index <= 7'd0;
             done <= 1'b0;
         end else begin
-            drained <= busy & !streaming & !newest_valid & !unloading & !drained & !done;
             done <= 1'b0;
-            if (drained) begin
-                unloading <= 1'b1;
-                unload_count <= 8'd0;
-                acf_req <= 1'b1;
-                acf_addr <= {slot, 7'd0};
-            end else if (unloading && acf_grant) begin
-                unload_count <= unload_count + 8'd1;
-                acf_addr <= {slot, unload_count[6:0] + 7'd1};
-                if (unload_count == LAGS - 1) begin
-                    unloading <= 1'b0;
-                    acf_req <= 1'b0;
-                    done <= 1'b1;
+            shift_out <= acf_req & acf_grant;
+            if (start) begin
+                writing <= 1'b0;
+                write_index <= 7'd0;
+            end else if (acf_req) begin
+                if (acf_grant) begin
+                    write_index <= write_index + 7'd1;
+                    if (write_index == 7'd127) begin
+                        writing <= 1'b0;
+                        done <= 1'b1;
+                    end
                 end
+            end else if (!streaming && counting) begin
+                writing <= 1'b1;
             end
         end
     end

@@ -660,7 +660,9 @@ module dst_core #(
     );
 
     // analysis units
-    dst_autocorr u_autocorr (
+    dst_autocorr #(
+        .MAX_ORDER (MAX_ORDER)
+    ) u_autocorr (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .start      (ac_start),

@@ -6,6 +6,9 @@ import sys
 
 from unit_common import REPO, N, model, work_dir, case_frame
 
+# the correlator counts the lags that the filter can use
+LAGS = model.DEFAULT_MAX_ORDER
+
 
 def run(bits, channel, base, refuse, seed, expected_override=None):
     path = work_dir("autocorr")
@@ -29,15 +32,15 @@ def run(bits, channel, base, refuse, seed, expected_override=None):
     expected = expected_override or model.autocorr(bits)
     slot = channel & 1
     errors = 0
-    for lag in range(1, 129):
+    for lag in range(1, LAGS + 1):
         address = slot * 128 + lag - 1
         if got.get(address) != [expected[lag]]:
             errors += 1
             if errors < 5:
                 print("lag %d: got %s, expected %d" % (lag, got.get(address), expected[lag]))
-    if len(got) != 128:
+    if len(got) != LAGS:
         errors += 1
-        print("%d addresses written, expected 128" % len(got))
+        print("%d addresses written, expected %d" % (len(got), LAGS))
     return errors
 
 
@@ -53,7 +56,7 @@ def main():
     if "--bad" in sys.argv:
         bits = case_frame("workload", 0)[1]
         wrong = list(model.autocorr(bits))
-        wrong[128] += 1
+        wrong[LAGS] += 1
         errors = run(bits, 1, 0, 0, 1, expected_override=wrong)
         print("deliberately wrong expectation: %s" % ("caught" if errors else "NOT CAUGHT"))
         failures += errors == 0
