@@ -1,4 +1,6 @@
-module dst_autocorr (
+module dst_autocorr #(
+    parameter MAX_ORDER = 100
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        start,
@@ -18,7 +20,7 @@ module dst_autocorr (
     input  wire        acf_grant
 );
 
-    localparam LAGS = 128;
+    localparam LAGS = MAX_ORDER;
     localparam COPIES = 8;
     localparam [15:0] LAST_BIT = 16'd37631;
     localparam [9:0] FRAME_WORDS = 10'd588;
@@ -102,7 +104,7 @@ module dst_autocorr (
             pref <= rd_data;
     end
 
-    // newest bit in several copies, so that each copy drives sixteen lags
+    // newest bit in several copies to split its fanout over the lags
     (* keep = "true" *) reg [COPIES-1:0] newest;
     reg  [LAGS-1:0] history;
     reg  [LAGS-1:0] reach;
@@ -141,7 +143,7 @@ module dst_autocorr (
             wire        agree;
             wire [15:0] next_lag;
 
-            assign agree = counting & reach[k] & (newest[k / (LAGS / COPIES)] == history[k]);
+            assign agree = counting & reach[k] & (newest[k * COPIES / LAGS] == history[k]);
 
             if (k == LAGS - 1) begin : tail
                 assign next_lag = 16'd0;
@@ -162,7 +164,7 @@ module dst_autocorr (
         end
     endgenerate
 
-    // writes of A[1..128] to the slot of the channel, every other cycle so that the chain shifts from a register
+    // writes of A[1..MAX_ORDER] to the slot of the channel, every other cycle so that the chain shifts from a register
     assign acf_req = writing & ~shift_out;
     assign acf_we = 1'b1;
     assign acf_addr = {slot, write_index};
@@ -184,7 +186,7 @@ module dst_autocorr (
             end else if (acf_req) begin
                 if (acf_grant) begin
                     write_index <= write_index + 7'd1;
-                    if (write_index == 7'd127) begin
+                    if (write_index == LAGS - 1) begin
                         writing <= 1'b0;
                         done <= 1'b1;
                     end

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import os
 import random
 import sys
 
@@ -8,7 +9,6 @@ KIT = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 
 
 def sources():
-    import os
     kit = os.path.expandvars(KIT)
     return ["rtl/dst_predict.v", "rtl/dst_clock_gate.v", "tests/unit/dst_predict_tb.v",
             kit + "/sg13g2_stdcell.v", kit + "/sg13g2_udp.v"]

@@ -31,8 +31,8 @@ def simulate(name, sources, plusargs, top, options=()):
     return result.stdout
 
 
+# channel bits of one frame of a test case
 def case_frame(case, frame=0):
-    """Channel bits of one frame of a test case in tests/cases."""
     lines = [l.strip() for l in open(os.path.join(REPO, "tests", "cases", case + "_dsd.hex"))
              if l.strip() and not l.startswith("//")]
     times = [int(l, 16) for l in lines[frame * N:(frame + 1) * N]]
