@@ -9,7 +9,7 @@ CHANNELS = 6
 MAX_LAG = 128
 FB = 16
 HEADER_MARK = 0xA5
-DEFAULT_MAX_ORDER = 100
+DEFAULT_MAX_ORDER = 80
 # widest Q.16 values that still quantize into 9 bits
 COEF_MIN = -130815
 COEF_MAX = 131328

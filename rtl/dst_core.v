@@ -1,5 +1,5 @@
 module dst_core #(
-    parameter MAX_ORDER = 100
+    parameter MAX_ORDER = 80
 ) (
     input  wire       clk,
     input  wire       rst_n,
