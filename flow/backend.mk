@@ -1,0 +1,162 @@
+# Back end of the flow, from the scan-stitched placement to the GDS and the hand-off views.
+# Each stage keeps a hash of its input files and its settings in build/dst_chip/STAGE.hash,
+# so it runs again when their content changes, whatever the file dates.
+
+BACKEND_RESULTS = $(DST_BUILD)/results
+VIEWS_DIR = $(DST_BUILD)/views
+KLAYOUT ?= klayout
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+# settings shared by the repairs after the tree and at global route
+REPAIR_SETTINGS = \
+    HOLD_SLACK_MARGIN=0.04 \
+    SETUP_SLACK_MARGIN=0.0 \
+    SKIP_LAST_GASP=1
+
+# clock tree: the fanout limit of 8 binds the tree, so leaves take 8 sinks at most and the
+# trunk gets a buffer every 100 um
+CTS_SETTINGS = $(REPAIR_SETTINGS) \
+    CTS_ARGS="-sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets" \
+    SKIP_CTS_REPAIR_TIMING=1 \
+    POST_CTS_TCL=$(DST_ROOT)/flow/cts.tcl \
+    DST_FLOW_SDC=$(DST_ROOT)/flow/dst_chip_flow.sdc
+
+GRT_SETTINGS = $(REPAIR_SETTINGS) \
+    SKIP_INCREMENTAL_REPAIR=1 \
+    PRE_GLOBAL_ROUTE_TCL=$(DST_ROOT)/flow/grt.tcl \
+    POST_GLOBAL_ROUTE_TCL=$(DST_ROOT)/flow/grt_antenna.tcl \
+    SKIP_ANTENNA_REPAIR=1 \
+    GLOBAL_ROUTE_ARGS="-congestion_iterations 50 -congestion_report_iter_step 10 -verbose"
+
+# decap cells break M1.b, so plain fill cells only, placed ahead of detailed routing
+ROUTE_SETTINGS = \
+    FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+    PRE_DETAIL_ROUTE_TCL=$(DST_ROOT)/flow/route.tcl \
+    MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
+    DETAILED_ROUTE_END_ITERATION=64
+
+# supply drop is judged at sign-off from the real pads, so the flow's own analysis is left out
+FINISH_SETTINGS = \
+    PWR_NETS_VOLTAGES= \
+    GND_NETS_VOLTAGES=
+
+# keep-out at the core's north-east corner, as the floorplan cuts it
+SEAL_FILL_SETTINGS = -rd keepout=$(KEEPOUT_UM) -rd core="$(CORE_AREA)"
+
+CTS_INPUTS = $(DST_BUILD)/place.odb $(DST_BUILD)/floorplan.sdc $(SDC_INPUTS) \
+    $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl figures.tcl cts.tcl)
+GRT_INPUTS = $(DST_BUILD)/cts.odb $(DST_BUILD)/cts.sdc \
+    $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl figures.tcl grt.tcl grt_antenna.tcl)
+ROUTE_INPUTS = $(DST_BUILD)/grt.odb $(DST_BUILD)/grt.sdc \
+    $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl route.tcl)
+FINISH_INPUTS = $(DST_BUILD)/route.odb $(DST_BUILD)/route.sdc \
+    $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl)
+GDS_INPUTS = $(DST_BUILD)/final.odb $(DST_BUILD)/final.def $(DST_ROOT)/flow/config.mk $(DST_ROOT)/scripts/seal_fill.py
+VIEWS_INPUTS = $(DST_BUILD)/final.odb $(DST_BUILD)/final.sdc $(DST_BUILD)/final.spef $(BACKEND_RESULTS)/6_final.gds \
+    $(DST_ROOT)/flow/config.mk
+
+.PHONY: cts grt route finish gds views
+cts: $(DST_BUILD)/cts.odb
+grt: $(DST_BUILD)/grt.odb
+route: $(DST_BUILD)/route.odb
+finish: $(DST_BUILD)/final.odb
+gds: $(BACKEND_RESULTS)/6_final.gds
+views: $(VIEWS_DIR)/dst_chip.lef
+
+# the settings go into the hash beside the files, through a file of their own
+define backend_hash
+	@mkdir -p $(@D)
+	$(file >$(@:.hash=.settings),$(2))
+	@sha256sum $(sort $(1)) $(@:.hash=.settings) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(@:.hash=)) inputs changed"; fi
+endef
+
+$(DST_BUILD)/cts.hash: $(DST_BUILD)/place.odb dst-force
+	$(call backend_hash,$(CTS_INPUTS),$(CTS_SETTINGS))
+$(DST_BUILD)/grt.hash: $(DST_BUILD)/cts.odb dst-force
+	$(call backend_hash,$(GRT_INPUTS),$(GRT_SETTINGS))
+$(DST_BUILD)/route.hash: $(DST_BUILD)/grt.odb dst-force
+	$(call backend_hash,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+$(DST_BUILD)/finish.hash: $(DST_BUILD)/route.odb dst-force
+	$(call backend_hash,$(FINISH_INPUTS),$(FINISH_SETTINGS))
+$(DST_BUILD)/gds.hash: $(DST_BUILD)/final.odb dst-force
+	$(call backend_hash,$(GDS_INPUTS),$(SEAL_FILL_SETTINGS))
+$(DST_BUILD)/views.hash: $(BACKEND_RESULTS)/6_final.gds dst-force
+	$(call backend_hash,$(VIEWS_INPUTS),)
+
+# clock tree, then the constraints again and timing repair in the hook
+$(DST_BUILD)/cts.odb: $(DST_BUILD)/cts.hash
+	mkdir -p $(ORFS_RESULTS)
+	cp $(DST_BUILD)/place.odb $(ORFS_RESULTS)/3_place.odb
+	cp $(DST_BUILD)/floorplan.sdc $(ORFS_RESULTS)/3_place.sdc
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) $(CTS_SETTINGS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.sdc $(DST_BUILD)/cts.sdc
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+
+$(DST_BUILD)/cts.sdc: $(DST_BUILD)/cts.odb
+
+# global route with repair, antenna diodes and the congestion report
+$(DST_BUILD)/grt.odb: $(DST_BUILD)/grt.hash
+	cp $(DST_BUILD)/cts.odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(DST_BUILD)/cts.sdc $(ORFS_RESULTS)/4_cts.sdc
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) $(GRT_SETTINGS) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(DST_BUILD)/grt.sdc
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+
+$(DST_BUILD)/grt.sdc: $(DST_BUILD)/grt.odb
+
+$(DST_BUILD)/route.odb: $(DST_BUILD)/route.hash
+	cp $(DST_BUILD)/grt.odb $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(DST_BUILD)/grt.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
+	$(ORFS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.sdc $(DST_BUILD)/route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $@
+
+$(DST_BUILD)/route.sdc: $(DST_BUILD)/route.odb
+
+# final database, netlist, DEF and extracted parasitics; sign-off reads the database and the
+# synthesized netlist from the results folder
+$(DST_BUILD)/final.odb: $(DST_BUILD)/finish.hash
+	cp $(DST_BUILD)/route.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(DST_BUILD)/route.sdc $(ORFS_RESULTS)/5_route.sdc
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) $(FINISH_SETTINGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	for ext in sdc def v spef; do cp $(ORFS_RESULTS)/6_final.$$ext $(DST_BUILD)/final.$$ext; done
+	mkdir -p $(BACKEND_RESULTS)
+	cp $(DST_BUILD)/synth.v $(BACKEND_RESULTS)/1_synth.v
+	cp $(ORFS_RESULTS)/6_final.odb $(BACKEND_RESULTS)/6_final.odb
+	cp $(ORFS_RESULTS)/6_final.odb $@
+
+$(DST_BUILD)/final.sdc $(DST_BUILD)/final.def $(DST_BUILD)/final.v $(DST_BUILD)/final.spef: $(DST_BUILD)/final.odb
+
+# stream out with the kit's cells, macros and pads, then seal ring and fill into the top cell
+$(BACKEND_RESULTS)/6_final.gds: $(DST_BUILD)/gds.hash
+	cp $(DST_BUILD)/final.def $(ORFS_RESULTS)/6_final.def
+	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
+	$(ORFS) do-gds
+	mkdir -p $(BACKEND_RESULTS)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(DST_ROOT)/scripts/seal_fill.py \
+	    -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$@.new -rd top=dst_chip \
+	    $(SEAL_FILL_SETTINGS) -rd threads=$(NUM_CORES) \
+	    2>&1 | tee $(DST_BUILD)/seal_fill.log
+	mv $@.new $@
+
+# hand-off views; each Liberty corner is written in a session of its own, since with both
+# loaded the fast view takes the slow clock-to-output
+$(VIEWS_DIR)/dst_chip.lef: $(DST_BUILD)/views.hash
+	rm -f $(ORFS_RESULTS)/dst_chip*.lib $(ORFS_RESULTS)/dst_chip.lef
+	cp $(DST_BUILD)/final.odb $(ORFS_RESULTS)/6_final.odb
+	cp $(DST_BUILD)/final.sdc $(ORFS_RESULTS)/6_final.sdc
+	cp $(DST_BUILD)/final.spef $(ORFS_RESULTS)/6_final.spef
+	$(ORFS) CORNERS=slow do-generate_abstract
+	$(ORFS) CORNERS=fast do-generate_abstract
+	mkdir -p $(VIEWS_DIR)
+	cp $(ORFS_RESULTS)/dst_chip_slow.lib $(ORFS_RESULTS)/dst_chip_fast.lib $(VIEWS_DIR)/
+	cp $(DST_BUILD)/final.v $(VIEWS_DIR)/dst_chip.v
+	cp $(DST_BUILD)/final.spef $(VIEWS_DIR)/dst_chip.spef
+	cp $(DST_BUILD)/final.sdc $(VIEWS_DIR)/dst_chip.sdc
+	cp $(BACKEND_RESULTS)/6_final.gds $(VIEWS_DIR)/dst_chip.gds
+	cp $(ORFS_RESULTS)/dst_chip.lef $@
