@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/dst_chip/results/1_synth.v"
-odb = "build/dst_chip/results/6_final.odb"
-gds = "build/dst_chip/results/6_final.gds"
+synth = "build/dst_chip/synth.v"
+odb = "build/dst_chip/final.odb"
+gds = "build/dst_chip/final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"

@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at the slow corner
+(1.08 V, 125 C) with ideal clocks before the clock tree, unless the record says
+otherwise. Cells are counted without the synthesis buffers, which placement
+removes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - cell area (mm2)
+   * - :doc:`first_synthesis`, ``MAX_ORDER`` 100
+     - working tree before 1ae655e
+     - detailed placement
+     - 0.00 (worst +0.07)
+     - 0.00
+     - -0.64 (ideal clocks)
+     - not run
+     - not run
+     - 64,010
+     - 1.845 (2.052 with scan)
+   * - :doc:`max_order_80`
+     - bdca7f0
+     - detailed placement
+     - 0.00 (worst +0.53)
+     - 0.00
+     - -0.64 (ideal clocks)
+     - not run
+     - not run
+     - 52,159
+     - 1.849 (1.351 placed)
