@@ -103,8 +103,9 @@ targets, and ``signoff run`` checks timing in each mode.
      - None. The figure is a ceiling, because synthesis settings alone move the count
        by half. The planned size is reached through ``MAX_ORDER`` at first synthesis,
        and the outline is computed from the measured area at RTL freeze.
-     - ``signoff run`` (cell ceiling). The count recorded at first synthesis and at RTL
-       freeze: not yet covered.
+     - ``signoff run`` (cell ceiling). The count at first synthesis is recorded in
+       the run records (64,010 at ``MAX_ORDER`` 100, 52,159 at 80). The count at RTL freeze: not
+       yet covered.
    * - DR9
      - The plan sent a frame as plain DSD when coding would make it longer, but the
        coded length is known only after the last symbol. By then most of the coded

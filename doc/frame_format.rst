@@ -65,8 +65,7 @@ k             17-bit signed      Q.16
         order = m
 
 The chosen order is the last order completed before a stop, at most ``MAX_ORDER``.
-``MAX_ORDER`` is a parameter of the RTL between 80 and 128 and is 100 in the first
-synthesis. E stays positive because (k * k) >>> 16 is at most 2^16 - 2.
+``MAX_ORDER`` is a parameter of the RTL between 80 and 128 and is 80. E stays positive because (k * k) >>> 16 is at most 2^16 - 2.
 
 Quantization
 ------------

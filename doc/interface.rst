@@ -389,8 +389,7 @@ Enable
 ------
 
 A write of 1 to CONTROL.enable while it is 0 is accepted only if the sequencer is idle,
-the FIFO is empty, the output port is idle, MBIST is not active and no MBIST start
-arrives in the same cycle. Otherwise enable stays 0 and STATUS.enable_refused is set.
+the FIFO is empty, the output port is idle and MBIST is not active. Otherwise enable stays 0 and STATUS.enable_refused is set.
 An accepted enable clears the FIFO pointers, restarts the framer at ring word 0 and
 clears FRAME_COUNT, ERROR_COUNT, FRAME_CYCLES and MAX_FRAME_CYCLES. A write of 1 while
 enable is already 1 has no effect. A write of 0 disables encoding as described in
@@ -625,7 +624,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - An MBIST start while MBIST runs
      - Refused, and start_refused is set. The run continues.
    * - An MBIST start and an enable in one cycle
-     - The start is accepted and the enable refused.
+     - The enable is accepted and the start refused, with start_refused set.
    * - An enable while the FIFO or the output port holds data, the sequencer is busy
        or MBIST runs
      - Refused, and enable_refused is set.

@@ -109,7 +109,8 @@ All datapath units run on ``clk``.
 
 ``MAX_ORDER`` is an RTL parameter between 80 and 128. The coefficient banks, the adder
 tree and the lag counters scale with it, and together they hold most of the logic. It
-starts at 100 and is set at first synthesis to bring the core nearest 32,000 cells.
+is set at first synthesis to bring the chip nearest 32,000 cells. The first synthesis
+gave 64,010 cells at 100, so it is 80 (52,159 cells), as the run records show.
 
 A DST frame carries every channel's filter and probability table, followed by one
 arithmetic-coded block in which the symbols run bit 0 of channels 0 to 5, then bit 1 of

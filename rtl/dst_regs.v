@@ -44,7 +44,8 @@ module dst_regs (
     wire enable_request = write_control && access_wdata[0] && !enable;
     wire enable_accept = enable_request && datapath_quiet && !mbist_active;
 
-    assign mbist_allowed = !enable && datapath_quiet;
+    // an enable written in the cycle of an MBIST start wins, so that enable never pulses
+    assign mbist_allowed = !enable && datapath_quiet && !enable_request;
     assign out_error = error_flag;
 
     // control
@@ -55,7 +56,6 @@ module dst_regs (
         end else begin
             restart <= enable_accept;
 
-            // a start accepted by the memory test in the same cycle as an enable wins over it
             if (mbist_active || (write_control && !access_wdata[0]))
                 enable <= 1'b0;
             else if (enable_accept)

@@ -47,7 +47,7 @@ Closed, with the checks that show it:
   floorplan check.
 
 Open:
-- mutants: 23 of 30 caught against a bar of 26 (signoff/pending lists it);
+- mutants: 24 to 25 of 30 caught against a bar of 26 (signoff/pending lists it);
 - coverage is not measured yet (from RTL freeze on);
 - clock tree, routing, GDS with seal ring and fill, the full `signoff run` in every
   mode, and the project's own checks that need a routed design (scan shift through
