@@ -1,5 +1,4 @@
-# Back end of the flow, from the scan-stitched placement to the GDS and the hand-off views.
-# Each stage keeps a hash of its input files and its settings in build/dst_chip/STAGE.hash,
+# each stage keeps a hash of its input files and its settings in build/dst_chip/STAGE.hash,
 # so it runs again when their content changes, whatever the file dates.
 
 BACKEND_RESULTS = $(DST_BUILD)/results
@@ -23,15 +22,17 @@ CTS_SETTINGS = $(REPAIR_SETTINGS) \
 
 GRT_SETTINGS = $(REPAIR_SETTINGS) \
     SKIP_INCREMENTAL_REPAIR=1 \
+    SKIP_REPORT_METRICS=1 \
     PRE_GLOBAL_ROUTE_TCL=$(DST_ROOT)/flow/grt.tcl \
     POST_GLOBAL_ROUTE_TCL=$(DST_ROOT)/flow/grt_antenna.tcl \
     SKIP_ANTENNA_REPAIR=1 \
     GLOBAL_ROUTE_ARGS="-congestion_iterations 50 -congestion_report_iter_step 10 -verbose"
 
-# decap cells break M1.b, so plain fill cells only, placed ahead of detailed routing
+# decap cells break M1.b, so plain fill cells only; they go in after routing, because the
+# antenna diodes of the last repair need free sites
 ROUTE_SETTINGS = \
+    SKIP_REPORT_METRICS=1 \
     FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
-    PRE_DETAIL_ROUTE_TCL=$(DST_ROOT)/flow/route.tcl \
     MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
     DETAILED_ROUTE_END_ITERATION=64
 
@@ -40,15 +41,18 @@ FINISH_SETTINGS = \
     PWR_NETS_VOLTAGES= \
     GND_NETS_VOLTAGES=
 
-# keep-out at the core's north-east corner, as the floorplan cuts it
-SEAL_FILL_SETTINGS = -rd keepout=$(KEEPOUT_UM) -rd core="$(CORE_AREA)"
+# keep-out at the core's north-east corner, as the floorplan cuts it; the outline and the
+# keep-out size come from the floorplan's files, which only the flow itself includes
+-include $(DST_BUILD)/outline.mk
+KEEPOUT_UM ?= $(shell sed -n 's/^export KEEPOUT_UM *= *//p' $(DST_ROOT)/flow/config.mk)
+SEAL_FILL_SETTINGS = -rd keepout=$(KEEPOUT_UM) -rd core="$(CORE_AREA)" -rd die="$(DIE_AREA)"
 
 CTS_INPUTS = $(DST_BUILD)/place.odb $(DST_BUILD)/floorplan.sdc $(SDC_INPUTS) \
-    $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl figures.tcl cts.tcl)
+    $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl figures.tcl scan_util.tcl cts.tcl)
 GRT_INPUTS = $(DST_BUILD)/cts.odb $(DST_BUILD)/cts.sdc \
     $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl figures.tcl grt.tcl grt_antenna.tcl)
 ROUTE_INPUTS = $(DST_BUILD)/grt.odb $(DST_BUILD)/grt.sdc \
-    $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl route.tcl)
+    $(DST_ROOT)/flow/config.mk $(DST_ROOT)/flow/parasitics.tcl
 FINISH_INPUTS = $(DST_BUILD)/route.odb $(DST_BUILD)/route.sdc \
     $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl)
 GDS_INPUTS = $(DST_BUILD)/final.odb $(DST_BUILD)/final.def $(DST_ROOT)/flow/config.mk $(DST_ROOT)/scripts/seal_fill.py
@@ -140,7 +144,7 @@ $(BACKEND_RESULTS)/6_final.gds: $(DST_BUILD)/gds.hash
 	mkdir -p $(BACKEND_RESULTS)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(DST_ROOT)/scripts/seal_fill.py \
 	    -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$@.new -rd top=dst_chip \
-	    $(SEAL_FILL_SETTINGS) -rd threads=$(NUM_CORES) \
+	    $(SEAL_FILL_SETTINGS) \
 	    2>&1 | tee $(DST_BUILD)/seal_fill.log
 	mv $@.new $@
 

@@ -1,13 +1,10 @@
-"""Seal ring and density fill for the streamed chip.
-
-Run in KLayout with the kit's technology, so that its PCell library is found:
+"""Run in KLayout with the kit's technology, so that its PCell library is found:
 
     PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \\
         -r scripts/seal_fill.py -rd input=IN.gds -rd output=OUT.gds -rd top=dst_chip \\
         -rd die="x0 y0 x1 y1" -rd core="x0 y0 x1 y1" -rd keepout=250
 
-Both go into the top cell, since sign-off reads nothing above it. Fill stays out of the
-keep-out at the core's north-east corner on every layer below TopMetal1.
+Seal ring and fill go into the top cell, since sign-off reads nothing above it.
 """
 
 import re
@@ -30,7 +27,7 @@ METALS = {
     "TopMetal1": (126, 10.0, 10.0, 3.05, 3.0),
     "TopMetal2": (134, 10.0, 10.0, 3.05, 3.0),
 }
-ACTIV, GATPOLY, CONT, NWELL, PWELL_BLOCK, TRANS, EDGESEAL, NO_METAL_FILL = 1, 5, 6, 31, 46, 26, 39, 160
+ACTIV, TRANS, EDGESEAL, NO_METAL_FILL = 1, 26, 39, 160
 NO_FILL = 23
 SLIT = 24
 
@@ -48,11 +45,15 @@ def box_of(text, dbu):
     return db.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu))
 
 
-def shapes(layout, cell, number, datatype=0):
+def shapes(layout, cell, number, datatype=0, skip=()):
+    """Flat shapes of a layer; cells in skip are left out, since their outlines are kept clear."""
     index = layout.find_layer(number, datatype)
     region = db.Region()
     if index is not None:
-        region.insert(cell.begin_shapes_rec(index))
+        found = cell.begin_shapes_rec(index)
+        if skip:
+            found.unselect_cells(list(skip))
+        region.insert(found)
     return region
 
 
@@ -93,7 +94,8 @@ def main():
     edge = float(re.sub("[a-zA-Z]+", "", defaults["edgeBox"].default))
     width = die.width() * dbu - 2 * edge
     height = die.height() * dbu - 2 * edge
-    seal = layout.add_pcell_variant(library, declaration.id(), {"w": f"{width}u", "l": f"{height}u"})
+    # the PCell's w runs along y and its l along x
+    seal = layout.add_pcell_variant(library, declaration.id(), {"w": f"{height}u", "l": f"{width}u"})
     top.insert(db.CellInstArray(seal, db.Trans(db.Vector(die.left, die.bottom))))
     seal_box = layout.cell(seal).bbox().moved(die.left, die.bottom)
     print(f"seal ring {width:.2f} x {height:.2f} um, outline {seal_box.to_dtype(dbu)}")
@@ -108,6 +110,7 @@ def main():
     # instance outlines: pads and macros keep their own metal, and no device layer may
     # lie over any cell
     pads, macros, cells = db.Region(), db.Region(), db.Region()
+    pad_cells, macro_cells = set(), set()
     for instance in top.each_inst():
         name = instance.cell.name
         if instance.cell_index == seal:
@@ -115,8 +118,10 @@ def main():
         outline = instance.bbox()
         if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
             pads.insert(outline)
+            pad_cells.add(instance.cell_index)
         elif name.startswith("RM_IHPSG13"):
             macros.insert(outline)
+            macro_cells.add(instance.cell_index)
         else:
             cells.insert(outline)
     pads.merge()
@@ -124,37 +129,32 @@ def main():
     cells.merge()
 
     die_area = die.area() * dbu * dbu
-    trans = shapes(layout, top, TRANS)
-    blocked = trans + shapes(layout, top, NO_METAL_FILL)
+    trans = shapes(layout, top, TRANS, skip=pad_cells | macro_cells)
+    blocked = trans + shapes(layout, top, NO_METAL_FILL, skip=pad_cells | macro_cells)
 
     for name, (number, box_width, box_height, gap, clearance) in METALS.items():
-        drawn = shapes(layout, top, number) + shapes(layout, top, number, 2)
-        avoid = drawn.sized(round(clearance / dbu)) + shapes(layout, top, number, NO_FILL) + shapes(layout, top, number, SLIT)
+        # the memories' arrays are skipped below Metal5, where their outlines are kept clear
+        skip = pad_cells | macro_cells if number < 67 else pad_cells
+        drawn = shapes(layout, top, number, skip=skip) + shapes(layout, top, number, 2, skip=skip)
+        # a box keeps half its gap from the edge of the allowed area, which covers the
+        # clearance of the thin metals without sizing millions of wires
+        if clearance > gap / 2:
+            drawn = drawn.sized(round((clearance - gap / 2) / dbu))
+        avoid = drawn + shapes(layout, top, number, NO_FILL) + shapes(layout, top, number, SLIT) + pads
         avoid += blocked + trans.sized(round((4.9 if number > 100 else 1.0) / dbu))
-        avoid += pads
         if number < 100:
             avoid += keepout_region
             if number < 67:
                 avoid += macros
-        allowed = frame - avoid
-        added = fill(layout, top, allowed, name, number, box_width, box_height, gap)
+        added = fill(layout, top, frame - avoid, name, number, box_width, box_height, gap)
         density = (drawn.merged().area() * dbu * dbu + added) / die_area
-        print(f"{name:10s} fill {added / 1e6:7.3f} mm2, density {100 * density:5.1f}%  ({time.time() - started:.0f} s)")
+        print(f"{name:10s} fill {added / 1e6:7.3f} mm2, with the drawn metal outside pads and memories {100 * density:5.1f}% of the die  ({time.time() - started:.0f} s)")
 
-    # active fill only outside every cell, keeping the kit's distances to poly, contacts,
-    # well edges and transistors
-    activ = shapes(layout, top, ACTIV)
-    wells = shapes(layout, top, NWELL)
-    pwell_block = shapes(layout, top, PWELL_BLOCK)
-    avoid = cells.sized(round(1.5 / dbu)) + pads.sized(round(1.5 / dbu)) + macros.sized(round(1.5 / dbu))
-    avoid += (shapes(layout, top, GATPOLY) + shapes(layout, top, CONT)).sized(round(1.1 / dbu))
-    avoid += activ.sized(round(0.42 / dbu)) + trans.sized(round(1.0 / dbu))
-    avoid += wells.sized(round(1.0 / dbu)) - wells.sized(-round(1.0 / dbu))
-    avoid += pwell_block.sized(round(1.5 / dbu)) - pwell_block.sized(-round(1.5 / dbu))
-    avoid += shapes(layout, top, ACTIV, NO_FILL) + keepout_region
-    added = fill(layout, top, frame - avoid, "Activ", ACTIV, 4.0, 4.0, 1.2)
-    density = (activ.merged().area() * dbu * dbu + added) / die_area
-    print(f"{'Activ':10s} fill {added / 1e6:7.3f} mm2, density {100 * density:5.1f}%  ({time.time() - started:.0f} s)")
+    # active fill only outside every cell outline, pads and macros included, so the kit's
+    # distances to poly, contacts, wells and transistors inside them hold by the margin
+    outlines = (cells + pads + macros).sized(round(1.5 / dbu))
+    added = fill(layout, top, frame - outlines - keepout_region, "Activ", ACTIV, 4.0, 4.0, 1.2)
+    print(f"{'Activ':10s} fill {added / 1e6:7.3f} mm2 ({time.time() - started:.0f} s)")
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False
