@@ -74,7 +74,7 @@ $(CHECKS)/ir/sim/ir_dump: $(DST_RTL_PATHS) $(DST_ROOT)/tb/dst_chip_tb.sv $(DST_R
 	    -DFUNCTIONAL -O1 --x-initial unique --x-assign unique -j $(NUM_CORES) --build-jobs $(NUM_CORES) --Mdir $(CHECKS)/ir/sim \
 	    --top-module ir_dump_tb -o ir_dump -Itb $(IR_MODELS) $(DST_RTL) tb/dst_chip_tb.sv scripts/ir_dump_tb.sv
 
-$(CHECKS)/ir/activity/done: $(CHECKS)/ir/sim/ir_dump $(DST_ROOT)/scripts/ir_activity.py
+$(CHECKS)/ir/activity/done: $(CHECKS)/ir/sim/ir_dump $(DST_ROOT)/scripts/ir_activity.py $(wildcard $(DST_ROOT)/tests/cases/workload_*.hex)
 	cd $(DST_ROOT) && $(PYTHON) scripts/ir_activity.py --bench $(CHECKS)/ir/sim/ir_dump --out $(CHECKS)/ir/activity --jobs $(NUM_CORES)
 	touch $@
 

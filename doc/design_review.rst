@@ -11,7 +11,10 @@ that covers it. A second review of the revised plan gave DR9 to DR14, and the pr
 own netlist checks of the first full layout gave DR15 and DR16.
 
 The chip testbench runs are named workload (with receiver stalls on its second frame),
-mbist, resets, ring, deadline (with an incompressible frame sent plain) and tap.
+mbist, resets, ring, deadline (with an incompressible frame sent plain) and tap. The tone
+levels of the second workload frame were chosen by simulation so that a coder stall falls
+in the last symbol slots of pass 2, where the end of the pass must wait for the symbols
+still in the filter pipeline.
 ``make check-model`` compares the model's frames with an independent DST decoder.
 ``scripts/check_floorplan`` holds the placed design to the floorplan and scan targets,
 and ``signoff run`` checks timing in each mode.
