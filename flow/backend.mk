@@ -41,11 +41,13 @@ FINISH_SETTINGS = \
     PWR_NETS_VOLTAGES= \
     GND_NETS_VOLTAGES=
 
-# keep-out at the core's north-east corner, as the floorplan cuts it; the outline and the
-# keep-out size come from the floorplan's files, which only the flow itself includes
--include $(DST_BUILD)/outline.mk
+# keep-out at the core's north-east corner, as the floorplan cuts it. The outline is read
+# when the recipe runs, because outline.mk does not exist yet when make starts on a clean
+# build
+dst_outline = $(shell sed -n 's/^export $(1) *= *//p' $(DST_BUILD)/outline.mk)
 KEEPOUT_UM ?= $(shell sed -n 's/^export KEEPOUT_UM *= *//p' $(DST_ROOT)/flow/config.mk)
-SEAL_FILL_SETTINGS = -rd keepout=$(KEEPOUT_UM) -rd core="$(CORE_AREA)" -rd die="$(DIE_AREA)"
+SEAL_FILL_SETTINGS = -rd keepout=$(KEEPOUT_UM) -rd core="$(call dst_outline,CORE_AREA)" \
+    -rd die="$(call dst_outline,DIE_AREA)"
 
 CTS_INPUTS = $(DST_BUILD)/place.odb $(DST_BUILD)/floorplan.sdc $(SDC_INPUTS) \
     $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl figures.tcl scan_util.tcl cts.tcl)

@@ -34,7 +34,7 @@ SLIT = 24
 
 def argument(name, default=None):
     value = globals().get(name, default)
-    if value is None:
+    if value is None or value == "":
         print(f"seal_fill: missing -rd {name}=...")
         sys.exit(1)
     return value
