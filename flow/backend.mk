@@ -36,6 +36,13 @@ ROUTE_SETTINGS = \
     MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
     DETAILED_ROUTE_END_ITERATION=64
 
+# the ECO on the routed database sees every corner's limits, and repairs hold to a small
+# margin only, since extracted parasitics leave nothing to estimate
+ECO_SETTINGS = \
+    CORNERS="slow typ fast" \
+    DST_ECO_HOLD_MARGIN=0.03 \
+    FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
+
 # supply drop is judged at sign-off from the real pads, so the flow's own analysis is left out
 FINISH_SETTINGS = \
     PWR_NETS_VOLTAGES= \
@@ -55,16 +62,19 @@ GRT_INPUTS = $(DST_BUILD)/cts.odb $(DST_BUILD)/cts.sdc \
     $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl figures.tcl grt.tcl grt_antenna.tcl)
 ROUTE_INPUTS = $(DST_BUILD)/grt.odb $(DST_BUILD)/grt.sdc \
     $(DST_ROOT)/flow/config.mk $(DST_ROOT)/flow/parasitics.tcl
-FINISH_INPUTS = $(DST_BUILD)/route.odb $(DST_BUILD)/route.sdc \
+ECO_INPUTS = $(DST_BUILD)/route.odb $(DST_BUILD)/route.sdc \
+    $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl fastroute.tcl figures.tcl eco_extract.tcl eco.tcl)
+FINISH_INPUTS = $(DST_BUILD)/eco.odb $(DST_BUILD)/eco.sdc \
     $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl)
 GDS_INPUTS = $(DST_BUILD)/final.odb $(DST_BUILD)/final.def $(DST_ROOT)/flow/config.mk $(DST_ROOT)/scripts/seal_fill.py
 VIEWS_INPUTS = $(DST_BUILD)/final.odb $(DST_BUILD)/final.sdc $(DST_BUILD)/final.spef $(DST_BUILD)/final.gds \
     $(DST_ROOT)/flow/config.mk $(DST_ROOT)/flow/lvs_netlist.tcl $(DST_ROOT)/scripts/scan_map.tcl
 
-.PHONY: cts grt route finish gds views
+.PHONY: cts grt route eco finish gds views
 cts: $(DST_BUILD)/cts.odb
 grt: $(DST_BUILD)/grt.odb
 route: $(DST_BUILD)/route.odb
+eco: $(DST_BUILD)/eco.odb
 finish: $(DST_BUILD)/final.odb
 gds: $(DST_BUILD)/final.gds
 views: $(VIEWS_DIR)/dst_chip.lef
@@ -83,7 +93,9 @@ $(DST_BUILD)/grt.hash: $(DST_BUILD)/cts.odb dst-force
 	$(call backend_hash,$(GRT_INPUTS),$(GRT_SETTINGS))
 $(DST_BUILD)/route.hash: $(DST_BUILD)/grt.odb dst-force
 	$(call backend_hash,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
-$(DST_BUILD)/finish.hash: $(DST_BUILD)/route.odb dst-force
+$(DST_BUILD)/eco.hash: $(DST_BUILD)/route.odb dst-force
+	$(call backend_hash,$(ECO_INPUTS),$(ECO_SETTINGS))
+$(DST_BUILD)/finish.hash: $(DST_BUILD)/eco.odb dst-force
 	$(call backend_hash,$(FINISH_INPUTS),$(FINISH_SETTINGS))
 $(DST_BUILD)/gds.hash: $(DST_BUILD)/final.odb dst-force
 	$(call backend_hash,$(GDS_INPUTS),$(SEAL_FILL_SETTINGS))
@@ -123,10 +135,22 @@ $(DST_BUILD)/route.odb: $(DST_BUILD)/route.hash
 
 $(DST_BUILD)/route.sdc: $(DST_BUILD)/route.odb
 
-# final database, netlist, DEF and extracted parasitics
-$(DST_BUILD)/final.odb: $(DST_BUILD)/finish.hash
+# repair of slew, load, fanout and hold on the routed wires, then routing of what changed
+$(DST_BUILD)/eco.odb: $(DST_BUILD)/eco.hash
 	cp $(DST_BUILD)/route.odb $(ORFS_RESULTS)/5_route.odb
 	cp $(DST_BUILD)/route.sdc $(ORFS_RESULTS)/5_route.sdc
+	rm -f $(ORFS_RESULTS)/5_eco.* $(ORFS_RESULTS)/6_*
+	$(ORFS) $(ECO_SETTINGS) RUN_SCRIPT=$(DST_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract run
+	$(ORFS) $(ECO_SETTINGS) RUN_SCRIPT=$(DST_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	cp $(ORFS_RESULTS)/5_eco.sdc $(DST_BUILD)/eco.sdc
+	cp $(ORFS_RESULTS)/5_eco.odb $@
+
+$(DST_BUILD)/eco.sdc: $(DST_BUILD)/eco.odb
+
+# final database, netlist, DEF and extracted parasitics
+$(DST_BUILD)/final.odb: $(DST_BUILD)/finish.hash
+	cp $(DST_BUILD)/eco.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(DST_BUILD)/eco.sdc $(ORFS_RESULTS)/5_route.sdc
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS) $(FINISH_SETTINGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	for ext in sdc def v spef; do cp $(ORFS_RESULTS)/6_final.$$ext $(DST_BUILD)/final.$$ext; done

@@ -1,0 +1,285 @@
+# ECO on the routed database: slew, load and fanout repair against the parasitics that
+# eco_extract.tcl wrote, hold repair, then incremental global and detailed routing of the
+# nets that changed. Run through the flow's "run" target with CORNERS = slow typ fast, so
+# that each corner's limits are seen.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(DST_ROOT)/flow/figures.tcl
+
+set block [ord::get_db_block]
+
+# parasitics from the routed wires, read for every corner
+proc dst_read_parasitics {spef} {
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner $spef
+    }
+}
+
+# limit misses over all corners, written out in full; the pad pins that face the board
+# are counted too, and are listed in the sign-off configuration
+proc dst_electrical_misses {label} {
+    set report $::env(REPORTS_DIR)/eco_[string map {" " _} $label].rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $report
+    set misses 0
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            incr misses
+        }
+    }
+    close $stream
+    utl::info FLW 871 "$label: $misses slew, capacitance and fanout misses, pad pins included"
+    return $misses
+}
+
+# connectivity of every signal net, with the master and place of each instance on it, so
+# that the nets whose pins changed or moved can be found after the edits
+proc dst_net_shapes {} {
+    global block
+    set shapes {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+# pins over a slew or load limit, pads and macros' own outputs left out; the names come
+# from the violator report, whose lines start with the pin
+proc dst_limit_pins {} {
+    set report $::env(REPORTS_DIR)/eco_limits.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set stream [open $report]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set pins {}
+    foreach line $lines {
+        if {![string match "*(VIOLATED)*" $line]} {
+            continue
+        }
+        set pin [sta::find_pin [lindex $line 0]]
+        if {$pin eq "NULL" || $pin eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isPad]} {
+            continue
+        }
+        dict set pins [lindex $line 0] $iterm
+    }
+    return $pins
+}
+
+# the standard cell that drives a net, or nothing
+proc dst_driver {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && ![$master isPad] && ![$master isBlock]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+# one step up in drive strength within the cell's family
+proc dst_upsize {name} {
+    set inst [sta::find_instance $name]
+    set master [get_name [$inst liberty_cell]]
+    if {![regexp {^(.*_)([0-9]+)$} $master -> family strength]} {
+        return 0
+    }
+    foreach stronger {2 4 8 16} {
+        if {$stronger > $strength && [get_lib_cells -quiet $family$stronger] ne ""} {
+            replace_cell $inst $family$stronger
+            utl::info FLW 875 "$name: $master to $family$stronger"
+            return 1
+        }
+    }
+    utl::warn FLW 876 "$name: no stronger cell than $master"
+    return 0
+}
+
+# a clock buffer over the fanout limit gets a copy beside it for the loads beyond the
+# first group, split by position so that each copy drives one side; both copies share the
+# input net, so the sinks keep one arrival
+proc dst_split_clock_buffers {limit} {
+    global block
+    set split 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match sg13g2_buf* [$master getName]] || [$inst findITerm X] eq "NULL"} {
+            continue
+        }
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$out getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[string match sg13g2_antenna* [[$load getMaster] getName]]} {
+                continue
+            }
+            lappend loads [list [lindex [$load getLocation] 0] [lindex [$load getLocation] 1] $iterm]
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        set in [[$inst findITerm A] getNet]
+        for {set g 1} {$g < $groups} {incr g} {
+            set name "[$inst getName]_split$g"
+            set copy [odb::dbInst_create $block $master $name]
+            $copy setLocation {*}[$inst getLocation]
+            $copy setOrient [$inst getOrient]
+            $copy setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "[$out getName]_split$g"]
+            $net setSigType CLOCK
+            [$copy findITerm A] connect $in
+            [$copy findITerm X] connect $net
+            foreach entry [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]] {
+                set iterm [lindex $entry 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr split
+        }
+        utl::info FLW 872 "[$inst getName]: [llength $loads] loads split over $groups buffers"
+    }
+    global_connect
+    return $split
+}
+
+dst_read_parasitics $::env(RESULTS_DIR)/5_eco_extract.spef
+dst_stage_figures eco_before
+set misses_before [dst_electrical_misses "before the ECO"]
+
+set before [dst_net_shapes]
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# the pads' board-side nets are the bond pads' own, and nothing may be put on them
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+
+dst_split_clock_buffers 8
+
+# the stock repair_design, tried here first, sized its new nets from wire-load models and
+# put weak buffers on long routed wires. Drivers are upsized instead, which keeps every
+# net and its extracted load, and a load pin whose driver is already the strongest of its
+# family gets a buffer beside it
+set buffered {}
+for {set round 1} {$round <= 4} {incr round} {
+    set changed 0
+    set tried {}
+    dict for {name iterm} [dst_limit_pins] {
+        set driver [dst_driver [$iterm getNet]]
+        if {$driver eq "" || [dict exists $tried $driver]} {
+            continue
+        }
+        dict set tried $driver 1
+        if {[dst_upsize $driver]} {
+            incr changed
+        } elseif {[$iterm isInputSignal] && ![dict exists $buffered $name]} {
+            set location [$iterm getAvgXY]
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -load_pins [sta::find_pin $name] -buffer_cell sg13g2_buf_4 -buffer_name eco_slew \
+                -location [list [expr {[lindex $location 1] / double($dbu)}] [expr {[lindex $location 2] / double($dbu)}]]
+            dict set buffered $name 1
+            utl::info FLW 878 "$name: buffer beside the pin"
+            incr changed
+        }
+    }
+    utl::info FLW 877 "ECO round $round: $changed drivers upsized or loads buffered"
+    if {$changed == 0} {
+        break
+    }
+}
+
+repair_timing -hold -hold_margin $::env(DST_ECO_HOLD_MARGIN) -verbose
+
+# only new and resized cells move in legalization
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+            && [lindex [dict get $placed $name] 1] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# wires of the nets whose pins changed or moved are taken up and routed again
+set after [dst_net_shapes]
+set rerouted 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+utl::info FLW 873 "ECO: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
+
+# the figures again from the new wires, extracted once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco.spef
+dst_read_parasitics $::env(RESULTS_DIR)/5_eco.spef
+dst_stage_figures eco_after
+set misses_after [dst_electrical_misses "after the ECO"]
+utl::info FLW 874 "ECO: $misses_before limit misses before, $misses_after after"

@@ -1,0 +1,8 @@
+# parasitics of the routed database for the ECO, in a session of its own: extraction
+# rewrites the wires in memory, and the router then stops on them (DRT-1010)
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_extract.spef
