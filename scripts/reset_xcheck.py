@@ -9,10 +9,9 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import time
 
-from scan_shift import fail, kit_models, read_netlist
+from scan_shift import fail, icarus, kit_models, read_netlist
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 BENCH = os.path.join(ROOT, "tb", "reset_xcheck_tb.v")
@@ -63,38 +62,17 @@ def main():
         models = kit_models(args.work, set(instances.values()), pins)
 
     executable = os.path.join(args.work, "reset_xcheck.vvp")
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-Wno-timescale", "-s", "reset_xcheck_tb",
-               "-o", executable, BENCH] + sources + models
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
-    except FileNotFoundError:
-        fail("iverilog not found")
-    except subprocess.TimeoutExpired:
-        fail(f"compilation took over {args.timeout} s")
-    with open(os.path.join(args.work, "compile.log"), "w") as handle:
-        handle.write(result.stdout + result.stderr)
-    if result.returncode != 0:
-        print((result.stdout + result.stderr)[-3000:])
-        fail(f"iverilog exit {result.returncode}, log in {args.work}/compile.log")
-    compiled = time.time()
-
-    try:
-        result = subprocess.run(["vvp", "-n", executable], capture_output=True, text=True, timeout=args.timeout)
-    except FileNotFoundError:
-        fail("vvp not found")
-    except subprocess.TimeoutExpired:
-        fail(f"simulation took over {args.timeout} s")
-    log = result.stdout + result.stderr
-    with open(os.path.join(args.work, "reset_xcheck.log"), "w") as handle:
-        handle.write(log)
-    simulated = time.time()
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-Wno-timescale", "-I", os.path.join(ROOT, "tb"),
+               "-s", "reset_xcheck_tb", "-o", executable, BENCH] + sources + models
+    returncode, log, compiled, simulated = icarus(args.work, "reset_xcheck", command, ["vvp", "-n", executable],
+                                                  args.timeout)
 
     # results
     release = re.search(r"^RELEASE .*$", log, re.M)
     end = re.search(r"^END .*$", log, re.M)
     known = re.findall(r"^KNOWN (\w+)$", log, re.M)
     unknown = re.findall(r"^UNKNOWN (\w+) first at ([\d.]+) ns after assertion, (\d+) strobes$", log, re.M)
-    if result.returncode != 0 or not release or not end or \
+    if returncode != 0 or not release or not end or \
             sorted(known + [name for name, _, _ in unknown]) != sorted(SIGNALS):
         print(log[-3000:])
         fail(f"the bench did not report every output, log in {args.work}/reset_xcheck.log")

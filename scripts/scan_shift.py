@@ -133,6 +133,33 @@ def read_netlist(path):
     return instances, pins
 
 
+def icarus(work, name, compile_command, run_command, timeout):
+    """Compiles and runs one Icarus bench; returns the return code, the log and both end times."""
+    try:
+        result = subprocess.run(compile_command, capture_output=True, text=True, timeout=timeout)
+    except FileNotFoundError:
+        fail("iverilog not found")
+    except subprocess.TimeoutExpired:
+        fail(f"compilation took over {timeout} s")
+    with open(os.path.join(work, "compile.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    if result.returncode != 0:
+        print((result.stdout + result.stderr)[-3000:])
+        fail(f"iverilog exit {result.returncode}, log in {work}/compile.log")
+    compiled = time.time()
+
+    try:
+        result = subprocess.run(run_command, capture_output=True, text=True, timeout=timeout)
+    except FileNotFoundError:
+        fail("vvp not found")
+    except subprocess.TimeoutExpired:
+        fail(f"simulation took over {timeout} s")
+    log = result.stdout + result.stderr
+    with open(os.path.join(work, f"{name}.log"), "w") as handle:
+        handle.write(log)
+    return result.returncode, log, compiled, time.time()
+
+
 def pattern(chain, count):
     """Blocks of 16 bits: 0011, the chain number and a block count, most significant bit first."""
     bits = []
@@ -244,35 +271,14 @@ def main():
     # compile and run
     executable = os.path.join(args.work, "scan_shift.vvp")
     compile_command = ["iverilog", "-g2005", "-DFUNCTIONAL", "-Wno-timescale", "-I", args.work,
+                       "-I", os.path.join(ROOT, "tb"),
                        "-s", "scan_shift_tb", "-o", executable, BENCH, args.netlist] + models
-    try:
-        result = subprocess.run(compile_command, capture_output=True, text=True, timeout=args.timeout)
-    except FileNotFoundError:
-        fail("iverilog not found")
-    except subprocess.TimeoutExpired:
-        fail(f"compilation took over {args.timeout} s")
-    with open(os.path.join(args.work, "compile.log"), "w") as handle:
-        handle.write(result.stdout + result.stderr)
-    if result.returncode != 0:
-        print((result.stdout + result.stderr)[-3000:])
-        fail(f"iverilog exit {result.returncode}, log in {args.work}/compile.log")
-    compiled = time.time()
-
-    try:
-        result = subprocess.run(["vvp", "-n", executable, f"+stimulus={stimulus}"], capture_output=True,
-                                text=True, timeout=args.timeout)
-    except FileNotFoundError:
-        fail("vvp not found")
-    except subprocess.TimeoutExpired:
-        fail(f"simulation took over {args.timeout} s")
-    log = result.stdout + result.stderr
-    with open(os.path.join(args.work, "scan_shift.log"), "w") as handle:
-        handle.write(log)
-    simulated = time.time()
+    returncode, log, compiled, simulated = icarus(
+        args.work, "scan_shift", compile_command, ["vvp", "-n", executable, f"+stimulus={stimulus}"], args.timeout)
 
     # results
     done = re.search(r"^DONE cycles (\d+) bit_errors (\d+) flop_errors (\d+)", log, re.M)
-    if result.returncode != 0 or not done or int(done.group(1)) != cycles:
+    if returncode != 0 or not done or int(done.group(1)) != cycles:
         print(log[-3000:])
         fail(f"the simulation did not finish its {cycles} cycles, log in {args.work}/scan_shift.log")
     if re.search(r"^ERROR", log, re.M):
