@@ -99,6 +99,10 @@ check-reset: finish
 # each own check seen to fail on its bad input
 check-cases: check-scan $(CHECKS)/ir/activity/done
 	mkdir -p $(CHECKS)/cases
+	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/place.odb DST_BAD_ODB=$(CHECKS)/cases/rotated_macro.odb \
+	    $(OPENROAD) -exit -no_init tests/cases/floorplan_rotated_macro.tcl
+	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/rotated_macro.odb DST_FLOORPLAN_ODB=$(DST_BUILD)/floorplan.odb \
+	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 	cd $(DST_ROOT) && ! $(PYTHON_EXE) scripts/check_keepout_gds.py tests/cases/keepout_metal1.gds --core "0 0 1000 1000" --keepout 250
 	cd $(DST_ROOT) && $(PYTHON_EXE) scripts/check_keepout_gds.py tests/cases/keepout_clear.gds --core "0 0 1000 1000" --keepout 250
 	cd $(DST_ROOT) && ! DST_ODB=$(DST_BUILD)/place.odb $(OPENROAD) -exit -no_init scripts/check_routed.tcl

@@ -2,16 +2,7 @@
 # and DST_FLOORPLAN_ODB (the floorplan, for utilization); exits 1 on any violation
 source [file join [file dirname [info script]] .. flow scan_util.tcl]
 source [file join [file dirname [info script]] scan_trace.tcl]
-
-set failures 0
-proc fail {message} {
-    global failures
-    incr failures
-    puts "FAIL $message"
-}
-proc pass {message} {
-    puts "ok   $message"
-}
+source [file join [file dirname [info script]] check_util.tcl]
 
 proc um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -19,10 +10,6 @@ proc um {value} {
 
 proc overlaps {box x0 y0 x1 y1} {
     return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
-}
-
-proc is_pad_cell {master} {
-    return [regexp {^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_)} [$master getName]]
 }
 
 set utilization_target 54.0

@@ -1,20 +1,7 @@
 # openroad -exit -no_init scripts/check_routed.tcl, with DST_ODB (the routed database); exits 1
 # on any target missed and on a database without routed wires
 source [file join [file dirname [info script]] .. flow scan_util.tcl]
-
-set failures 0
-proc fail {message} {
-    global failures
-    incr failures
-    puts "FAIL $message"
-}
-proc pass {message} {
-    puts "ok   $message"
-}
-
-proc is_pad_cell {master} {
-    return [regexp {^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_)} [$master getName]]
-}
+source [file join [file dirname [info script]] check_util.tcl]
 
 set hold_limit_pct 8.0
 set scan_limit_pct 8.0
