@@ -18,6 +18,9 @@ still in the filter pipeline.
 ``make check-model`` compares the model's frames with an independent DST decoder.
 ``scripts/check_floorplan`` holds the placed design to the floorplan and scan targets,
 and ``signoff run`` checks timing in each mode.
+The runs, ``signoff run`` checks and ``make check-*`` targets named below all passed in
+the full pass from a clean checkout of commit 942128a (run record "Full pass from a
+clean checkout"), and ``make check-model`` passes in the continuous integration.
 
 .. list-table::
    :header-rows: 1

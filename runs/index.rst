@@ -59,3 +59,23 @@ removes.
      - 0 router violations; density misses (see record)
      - 62,254 (outline count, RTL freeze)
      - 1.683
+   * - :doc:`eco_trial`
+     - working tree before 8dc3b18, on the database of :doc:`final_pass`
+     - ECO on the routed database
+     - +0.915 (OpenROAD's extraction, slow)
+     - 0.00
+     - +0.031 (fast)
+     - not run
+     - 0 router violations
+     - 62,254 (outline count)
+     - 1.683
+   * - :doc:`clean_pass`
+     - 942128a
+     - GDS, full sign-off, own checks, from a clean checkout
+     - +0.580 (extracted, all modes)
+     - 0.00
+     - +0.022
+     - 0
+     - 0 router violations; density misses (see record)
+     - 62,254 (outline count)
+     - 1.683
