@@ -29,10 +29,11 @@ GRT_SETTINGS = $(REPAIR_SETTINGS) \
     GLOBAL_ROUTE_ARGS="-congestion_iterations 50 -congestion_report_iter_step 10 -verbose"
 
 # decap cells break M1.b, so plain fill cells only; they go in after routing, because the
-# antenna diodes of the last repair need free sites
+# antenna diodes of the last repair need free sites, and again after the ECO
+DST_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ROUTE_SETTINGS = \
     SKIP_REPORT_METRICS=1 \
-    FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+    FILL_CELLS="$(DST_FILL_CELLS)" \
     MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
     DETAILED_ROUTE_END_ITERATION=64
 
@@ -41,7 +42,7 @@ ROUTE_SETTINGS = \
 ECO_SETTINGS = \
     CORNERS="slow typ fast" \
     DST_ECO_HOLD_MARGIN=0.03 \
-    FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
+    FILL_CELLS="$(DST_FILL_CELLS)"
 
 # supply drop is judged at sign-off from the real pads, so the flow's own analysis is left out
 FINISH_SETTINGS = \
