@@ -514,7 +514,9 @@ Pad delays
 The pad delays below are interpolated from the kit's Liberty for ``sg13g2_io``. The
 slow corner (1.08 V core, 3.0 V I/O, 125 C) sets the setup budgets, and the fast corner
 (1.32 V, 3.6 V, -40 C) the hold margins. Outputs drive the 10 pF board load from a core
-transition of 0.17 ns. Inputs drive 48 fF on ``p2c``.
+transition of 0.17 ns, except ``tdo``. Its three-state pad is characterized to 10 pF in
+all, its own 0.25 pF included, so the test board must keep the ``tdo`` line at 9.5 pF.
+The three-state rows below are for 10 pF at the pad. Inputs drive 48 fF on ``p2c``.
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +560,9 @@ transition of 0.17 ns. Inputs drive 48 fF on ``p2c``.
 
 The input pad's fall delay grows with the transition at the pad. The budgets below take
 the worst case, 2.43 ns at the pad's limit of 3.5 ns. The 10 pF load lies within the
-output pads' delay tables (up to 15 pF for ``sg13g2_IOPadOut16mA`` and 10 pF for
-``sg13g2_IOPadTriOut16mA``) but above the 2.1 pF ``max_capacitance`` of their ``pad``
+output pads' delay tables (up to 15 pF for ``sg13g2_IOPadOut16mA``), and ``tdo``'s
+9.5 pF with its pad's 0.25 pF is exactly the 10 pF of the ``sg13g2_IOPadTriOut16mA``
+tables. Both lie above the 2.1 pF ``max_capacitance`` of their ``pad``
 pins. Sign-off therefore holds those pins to their tables' range.
 
 SRAM read path
@@ -672,8 +675,11 @@ RTL freeze
 The RTL is frozen at ``MAX_ORDER`` 80. The synthesized netlist holds 62,254 cells
 without its 57,245 synthesis buffers, of which 13,261 flops are counted as scan flops,
 for 1.283 mm2 of cells beside 2.140 mm2 of macros. At 54% this gives a core of
-2530.56 x 2532.60 um, from (359.52, 362.88) to (2890.08, 2895.48), and a die of
-3249.60 x 3258.36 um. The outline exceeds the planned 2.36 mm core because the cells
+2530.56 x 2532.60 um, whose width is a whole number of 0.48 um sites and whose height a
+whole number of 3.78 um rows. The die is square, 3258.36 x 3258.36 um (10.617 mm2). Its
+side is set by the core height and the least vertical offset of the pad ring
+(362.88 um), and the core is centred across the die on the site grid, which places it
+from (363.84, 362.88) to (2894.40, 2895.48). The outline exceeds the planned 2.36 mm core because the cells
 exceed the planned 0.84 mm2. From the freeze on, a change of the RTL needs a reason from
 a report, a review finding or a failing test, named in its commit.
 
@@ -756,7 +762,8 @@ Layers
 ------
 
 Signals are routed on Metal1 to Metal5. The power grid uses TopMetal1 and TopMetal2,
-with Metal5 over the macros.
+with Metal5 over the macros. The chip's signal ports are its bond pads on TopMetal2, so
+the rule is held on signal wires: their length on TopMetal1 and on TopMetal2 must be 0.
 
 
 Power grid

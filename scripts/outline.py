@@ -13,8 +13,8 @@ from pathlib import Path
 
 UTILIZATION = 0.54
 KEEPOUT_UM = 250.0
-# pad ring: seal ring and bond pad (140 um), pad cell (180 um) and room for the core ring,
-# on the site grid in x and the row grid in y
+# least core offset for the pad ring: seal ring and bond pad (140 um), pad cell (180 um) and
+# room for the core ring, on the site grid in x and the row grid in y
 CORE_OFFSET_X_UM = 359.52
 CORE_OFFSET_Y_UM = 362.88
 SITE_WIDTH_UM = 0.48
@@ -90,6 +90,10 @@ def snap_up(value, step):
     return math.ceil(round(value / step, 6)) * step
 
 
+def snap_down(value, step):
+    return math.floor(round(value / step, 6)) * step
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
@@ -127,17 +131,22 @@ def main():
     side = math.sqrt((cell_area + macro_area) / UTILIZATION + keepout)
     core_width = snap_up(side, SITE_WIDTH_UM)
     core_height = snap_up(side, ROW_HEIGHT_UM)
-    die_width = core_width + 2 * CORE_OFFSET_X_UM
-    die_height = core_height + 2 * CORE_OFFSET_Y_UM
     utilization = (cell_area + macro_area) / (core_width * core_height - keepout)
+
+    # the die is square, so the axis that needs the larger die sets its side and the other
+    # axis takes the rest of the margin, split evenly on its own grid
+    die_side = max(core_width + 2 * CORE_OFFSET_X_UM, core_height + 2 * CORE_OFFSET_Y_UM)
+    core_x = snap_down((die_side - core_width) / 2, SITE_WIDTH_UM)
+    core_y = snap_down((die_side - core_height) / 2, ROW_HEIGHT_UM)
+    if core_x < CORE_OFFSET_X_UM or core_y < CORE_OFFSET_Y_UM:
+        sys.exit("outline: core offset below the pad ring's depth")
 
     lines = [
         f"# {cells} cells ({flops} flops as scan flops) of {cell_area:.0f} um2, macros {macro_area:.0f} um2",
         f"# {buffers} synthesis buffers left out",
         f"# utilization outside the keep-out {100 * utilization:.2f}%",
-        f"export DIE_AREA = 0 0 {die_width:.2f} {die_height:.2f}",
-        f"export CORE_AREA = {CORE_OFFSET_X_UM:.2f} {CORE_OFFSET_Y_UM:.2f} "
-        f"{CORE_OFFSET_X_UM + core_width:.2f} {CORE_OFFSET_Y_UM + core_height:.2f}",
+        f"export DIE_AREA = 0 0 {die_side:.2f} {die_side:.2f}",
+        f"export CORE_AREA = {core_x:.2f} {core_y:.2f} {core_x + core_width:.2f} {core_y + core_height:.2f}",
         "",
     ]
     Path(args.output).write_text("\n".join(lines))
