@@ -64,6 +64,9 @@ if {$dst_mode eq "mbist"} {
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+# the three-state pads are characterized to 10 pF in all, their own 0.25 pF included, so the
+# test board keeps the tdo line at 9.5 pF
+set_load 9.5 [get_ports tdo]
 
 
 # clock crossings

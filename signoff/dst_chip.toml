@@ -53,8 +53,8 @@ sdc = ["sdc/dst_chip_capture.sdc"]
 name = "mbist"
 sdc = ["sdc/dst_chip_mbist.sdc"]
 
-# output pads drive the 10 pF board load; their Liberty caps the pad pin near 2.1 pF, while
-# the delay tables reach 10 pF and more
+# output pads drive the 10 pF board load, tdo 9.5 pF; their Liberty caps the pad pin near
+# 2.1 pF, while the delay tables reach 10 pF and more
 # scan stitched by the flow: compared in functional mode, with the scan ports left out
 [[inserted]]
 hold = { scan_en = 0 }
@@ -92,6 +92,10 @@ name = [
     "u_pad_scan_out_7/pad",
 ]
 reason = "the board load of 10 pF lies above the pad's Liberty limit of 2.1 pF and within its delay tables"
+
+[[timing.macro_pin]]
+name = ["u_pad_tdo/pad"]
+reason = "the test board's 9.5 pF on tdo, with the pad's own 0.25 pF, lies above the three-state pad's Liberty limit of 2.2 pF and at the 10 pF end of its delay tables"
 
 # fill is part of the delivered GDS, so its density rules are judged too; the kit's extra
 # rules are left out, as at a release of this size, because on this die one of their six
