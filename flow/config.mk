@@ -41,6 +41,10 @@ export MACRO_HALO_UM = 10
 export KEEPOUT_UM = 250
 
 # placement
+# sign-off's slow corner takes extracted capacitance 1.12 times, so repair keeps 1 - 1/1.12
+# of the load and slew limits in hand
+export CAP_MARGIN = 11
+export SLEW_MARGIN = 11
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(DST_ROOT)/flow/scan_stitch.tcl

@@ -221,8 +221,10 @@ dict for {clock ports} $port_groups {
         $clock $mean [llength [lsort -unique $registers]] $worst_name $worst]
 }
 
-# repair against the built tree
+# repair against the built tree; slew and load again after it, since a hold cell can end
+# up driving a long wire
 repair_timing_helper
+repair_design_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -7,6 +7,7 @@ global_route -start_incremental
 # placement estimate well over their limits once routed
 repair_design_helper
 repair_timing_helper
+repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
