@@ -7,29 +7,36 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(DST_ROOT)/flow/figures.tcl
+source $::env(DST_ROOT)/flow/extract.tcl
 
 set block [ord::get_db_block]
 
-# parasitics from the routed wires, read for every corner
+# parasitics from the routed wires for every corner, with capacitance scaled as sign-off
+# takes it (maximum RC at the slow corner, minimum at the fast one), so that the limits
+# are judged on the loads that sign-off will see
 proc dst_read_parasitics {spef} {
+    set scales {slow 1.12 typ 1.00 fast 0.88}
     foreach corner [sta::scenes] {
-        read_spef -corner $corner $spef
+        set copy [file rootname $spef]_$corner.spef
+        exec sed -e "s/^\\*C_UNIT .*/*C_UNIT [dict get $scales $corner] PF/" $spef > $copy
+        read_spef -corner $corner $copy
     }
 }
 
-# limit misses over all corners, written out in full; the pad pins that face the board
-# are counted too, and are listed in the sign-off configuration
-proc dst_electrical_misses {label} {
+# pins in the violator report of the slew, load and fanout limits over all corners
+proc dst_violators {label checks} {
     set report $::env(REPORTS_DIR)/eco_[string map {" " _} $label].rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $report
-    set misses 0
+    report_check_types {*}$checks -violators -digits 3 > $report
     set stream [open $report]
-    foreach line [split [read $stream] "\n"] {
-        if {[string match "*(VIOLATED)*" $line]} {
-            incr misses
-        }
-    }
+    set lines [split [read $stream] "\n"]
     close $stream
+    return [lsearch -all -inline $lines "*(VIOLATED)*"]
+}
+
+# limit misses, pad pins that face the board included; those are listed in the sign-off
+# configuration
+proc dst_electrical_misses {label} {
+    set misses [llength [dst_violators $label {-max_slew -max_capacitance -max_fanout}]]
     utl::info FLW 871 "$label: $misses slew, capacitance and fanout misses, pad pins included"
     return $misses
 }
@@ -57,19 +64,10 @@ proc dst_net_shapes {} {
     return $shapes
 }
 
-# pins over a slew or load limit, pads and macros' own outputs left out; the names come
-# from the violator report, whose lines start with the pin
+# pins over a slew or load limit, pads and macros' own outputs left out
 proc dst_limit_pins {} {
-    set report $::env(REPORTS_DIR)/eco_limits.rpt
-    report_check_types -max_slew -max_capacitance -violators > $report
-    set stream [open $report]
-    set lines [split [read $stream] "\n"]
-    close $stream
     set pins {}
-    foreach line $lines {
-        if {![string match "*(VIOLATED)*" $line]} {
-            continue
-        }
+    foreach line [dst_violators limits {-max_slew -max_capacitance}] {
         set pin [sta::find_pin [lindex $line 0]]
         if {$pin eq "NULL" || $pin eq ""} {
             continue
@@ -197,6 +195,7 @@ dst_split_clock_buffers 8
 # net and its extracted load, and a load pin whose driver is already the strongest of its
 # family gets a buffer beside it
 set buffered {}
+set dbu [$block getDbUnitsPerMicron]
 for {set round 1} {$round <= 4} {incr round} {
     set changed 0
     set tried {}
@@ -210,7 +209,6 @@ for {set round 1} {$round <= 4} {incr round} {
             incr changed
         } elseif {[$iterm isInputSignal] && ![dict exists $buffered $name]} {
             set location [$iterm getAvgXY]
-            set dbu [$block getDbUnitsPerMicron]
             insert_buffer -load_pins [sta::find_pin $name] -buffer_cell sg13g2_buf_4 -buffer_name eco_slew \
                 -location [list [expr {[lindex $location 1] / double($dbu)}] [expr {[lindex $location 2] / double($dbu)}]]
             dict set buffered $name 1
@@ -276,9 +274,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
 
 # the figures again from the new wires, extracted once the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco.spef
+dst_extract $::env(RESULTS_DIR)/5_eco.spef
 dst_read_parasitics $::env(RESULTS_DIR)/5_eco.spef
 dst_stage_figures eco_after
 set misses_after [dst_electrical_misses "after the ECO"]

@@ -3,6 +3,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_extract.spef
+source $::env(DST_ROOT)/flow/extract.tcl
+dst_extract $::env(RESULTS_DIR)/5_eco_extract.spef
