@@ -39,14 +39,18 @@ ci: check-model
 
 ci-flow: check-floorplan early
 
-# the whole sign-off on the final database; the project's own checks run after it whatever
-# its verdict, and each miss stands in signoff/pending
+# the whole sign-off on the final database, with the project's own checks beside it on
+# four threads of their own; each runs whatever the other's verdict, and each miss stands
+# in signoff/pending
 OWN_CHECKS = check-final check-routed check-keepout-gds check-ir check-scan check-reset
+OWN_CHECK_CORES = 4
 
 signoff: views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --out build/signoff/dst_chip || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --out build/signoff/dst_chip > $(DST_BUILD)/signoff.log 2>&1 & pid=$$!; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) NUM_CORES=$(OWN_CHECK_CORES) || status=1; \
+	wait $$pid || status=1; \
+	cat $(DST_BUILD)/signoff.log; \
 	exit $$status
 
 # the project's own checks of the final design

@@ -7,8 +7,9 @@ had no part in the plan and worked concrete cases through it: area and pin count
 against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding below gives the failing case, its
 severity, the fix now in the specification or the reason for none, and the test or run
-that covers it. A second review of the revised plan gave DR9 to DR14, and the project's
-own netlist checks of the first full layout gave DR15 and DR16.
+that covers it. A second review of the revised plan gave DR9 to DR14, the project's
+own netlist checks of the first full layout gave DR15 and DR16, and the sign-off of the
+full pass from a clean checkout gave DR17 to DR20.
 
 The chip testbench runs are named workload (with receiver stalls on its second frame),
 mbist, resets, ring, deadline (with an incompressible frame sent plain) and tap. The tone
@@ -185,3 +186,36 @@ clean checkout"), and ``make check-model`` passes in the continuous integration.
      - Each chain reaches its pad through a gate that holds it low while ``test_mode``
        is low.
      - ``make check-reset`` (four-state reset check on the final netlist)
+   * - DR17
+     - The die was 3249.60 x 3258.36 um, not square as the requirements ask, because the
+       core's two offsets and its two grids (0.48 um sites, 3.78 um rows) differ.
+     - low
+     - The die side is set by the axis that needs more, and the core is centred on the
+       other axis on its own grid: 3258.36 um square, core from (363.84, 362.88).
+     - ``signoff run``, figures ``die_area_um2`` and ``die_side_difference_um``
+       (full pass "Closure pass")
+   * - DR18
+     - A top routing layer of Metal5 counted the chip's ports, which are bond pads on
+       TopMetal2, so no chip in a pad ring could meet it, and it did not show a signal
+       wire above Metal5.
+     - low
+     - The rule is held on signal wires: their length on TopMetal1 and on TopMetal2 must
+       be 0.
+     - ``signoff run``, figures ``wire_length_TopMetal1_um`` and
+       ``wire_length_TopMetal2_um`` (full pass "Closure pass")
+   * - DR19
+     - ``tdo`` was loaded with 10 pF, which with the pad's own 0.25 pF lies beyond the
+       10 pF to which every three-state pad of the kit is characterized.
+     - low
+     - The test board must keep the ``tdo`` line at 9.5 pF. The constraints set that load
+       on ``tdo`` alone, and the interface and integration documents state it.
+     - ``signoff run``, electrical (full pass "Closure pass")
+   * - DR20
+     - Fixed 5 um and 2 um fill boxes with 0.6 um of clearance left the gaps between
+       routed wires empty, so Metal2 reached 29.1% against the kit's 35% and windows of
+       the central logic column fell under 25% on Metal2 to Metal4.
+     - medium
+     - Fill follows the free space of each metal, cut along its routing direction
+       within the kit's fill widths and spacing, and the fill script prints each layer's
+       global and worst-window density.
+     - ``signoff run``, drc (full pass "Closure pass")

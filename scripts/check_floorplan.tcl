@@ -328,14 +328,15 @@ foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     }
 }
 # routed wires are read through getShapes, which this openroad's tcl lacks, so on a routed
-# database their layers are left to the routing check of signoff run (top_layer)
+# database their layers are left to the routing figures of signoff run (wire length on
+# TopMetal1 and TopMetal2)
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         continue
     }
     if {[catch {$wire getShapes} shapes]} {
-        puts "note: routed wires not read one by one; their layers are judged by signoff run (routing, top_layer)"
+        puts "note: routed wires not read one by one; their layers are judged by signoff run (routing, wire length on TopMetal1 and TopMetal2)"
         break
     }
     foreach shape $shapes {
