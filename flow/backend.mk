@@ -68,17 +68,13 @@ ECO_INPUTS = $(DST_BUILD)/route.odb $(DST_BUILD)/route.sdc \
 FINISH_INPUTS = $(DST_BUILD)/eco.odb $(DST_BUILD)/eco.sdc \
     $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl)
 GDS_INPUTS = $(DST_BUILD)/final.odb $(DST_BUILD)/final.def $(DST_ROOT)/flow/config.mk $(DST_ROOT)/scripts/seal_fill.py
-VIEWS_INPUTS = $(DST_BUILD)/final.odb $(DST_BUILD)/final.sdc $(DST_BUILD)/final.spef $(DST_BUILD)/final.gds \
-    $(DST_ROOT)/flow/config.mk $(DST_ROOT)/flow/lvs_netlist.tcl $(DST_ROOT)/scripts/scan_map.tcl
-
-.PHONY: cts grt route eco finish gds views
+.PHONY: cts grt route eco finish gds
 cts: $(DST_BUILD)/cts.odb
 grt: $(DST_BUILD)/grt.odb
 route: $(DST_BUILD)/route.odb
 eco: $(DST_BUILD)/eco.odb
 finish: $(DST_BUILD)/final.odb
 gds: $(DST_BUILD)/final.gds
-views: $(VIEWS_DIR)/dst_chip.lef
 
 # the settings go into the hash beside the files, through a file of their own
 define backend_hash
@@ -100,8 +96,6 @@ $(DST_BUILD)/finish.hash: $(DST_BUILD)/eco.odb dst-force
 	$(call backend_hash,$(FINISH_INPUTS),$(FINISH_SETTINGS))
 $(DST_BUILD)/gds.hash: $(DST_BUILD)/final.odb dst-force
 	$(call backend_hash,$(GDS_INPUTS),$(SEAL_FILL_SETTINGS))
-$(DST_BUILD)/views.hash: $(DST_BUILD)/final.gds dst-force
-	$(call backend_hash,$(VIEWS_INPUTS),)
 
 # clock tree, then the constraints again and timing repair in the hook
 $(DST_BUILD)/cts.odb: $(DST_BUILD)/cts.hash
@@ -168,24 +162,3 @@ $(DST_BUILD)/final.gds: $(DST_BUILD)/gds.hash
 	    -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$@.new -rd top=dst_chip \
 	    $(SEAL_FILL_SETTINGS) > $(DST_BUILD)/seal_fill.log 2>&1 || (tail -20 $(DST_BUILD)/seal_fill.log; exit 1)
 	mv $@.new $@
-
-# hand-off views; each Liberty corner is written in a session of its own, since with both
-# loaded the fast view takes the slow clock-to-output
-$(VIEWS_DIR)/dst_chip.lef: $(DST_BUILD)/views.hash
-	rm -f $(ORFS_RESULTS)/dst_chip*.lib $(ORFS_RESULTS)/dst_chip.lef
-	cp $(DST_BUILD)/final.odb $(ORFS_RESULTS)/6_final.odb
-	cp $(DST_BUILD)/final.sdc $(ORFS_RESULTS)/6_final.sdc
-	cp $(DST_BUILD)/final.spef $(ORFS_RESULTS)/6_final.spef
-	$(ORFS) CORNERS=slow do-generate_abstract
-	$(ORFS) CORNERS=fast do-generate_abstract
-	mkdir -p $(VIEWS_DIR)
-	cp $(ORFS_RESULTS)/dst_chip_slow.lib $(ORFS_RESULTS)/dst_chip_fast.lib $(VIEWS_DIR)/
-	cp $(DST_BUILD)/final.v $(VIEWS_DIR)/dst_chip.v
-	DST_ODB=$(DST_BUILD)/final.odb DST_LVS_NETLIST=$(VIEWS_DIR)/dst_chip_lvs.v \
-	    $(OPENROAD) -exit -no_init $(DST_ROOT)/flow/lvs_netlist.tcl
-	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_SCAN_MAP=$(VIEWS_DIR)/dst_chip_scan_map.json \
-	    $(OPENROAD) -exit -no_init scripts/scan_map.tcl
-	cp $(DST_BUILD)/final.spef $(VIEWS_DIR)/dst_chip.spef
-	cp $(DST_BUILD)/final.sdc $(VIEWS_DIR)/dst_chip.sdc
-	cp $(DST_BUILD)/final.gds $(VIEWS_DIR)/dst_chip.gds
-	cp $(ORFS_RESULTS)/dst_chip.lef $@
