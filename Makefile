@@ -12,6 +12,7 @@ all: views
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 
 # model and test cases
 cases:
@@ -84,7 +85,8 @@ $(CHECKS)/ir/activity/done: $(CHECKS)/ir/sim/ir_dump $(DST_ROOT)/scripts/ir_acti
 
 check-ir: $(CHECKS)/ir/activity/done finish
 	cd $(DST_ROOT) && status=0; for mode in func shift mbist; do \
-	    DST_ODB=$(DST_BUILD)/final.odb DST_IR_MODE=$$mode DST_ACTIVITY=$(CHECKS)/ir/activity DST_IR_WORK=$(CHECKS)/ir \
+	    DST_ODB=$(DST_BUILD)/final.odb DST_SPEF=$(DST_BUILD)/final.spef DST_IR_MODE=$$mode \
+	    DST_ACTIVITY=$(CHECKS)/ir/activity DST_IR_WORK=$(CHECKS)/ir \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/ir_modes.tcl || status=1; done; exit $$status
 
 # the chain and pin map for the test group, then a pattern through every chain of the final netlist
@@ -101,7 +103,7 @@ check-reset: finish
 	    --work $(CHECKS)/reset_xcheck_final
 
 # each own check seen to fail on its bad input
-check-cases: check-scan $(CHECKS)/ir/activity/done
+check-cases: check-scan $(CHECKS)/ir/activity/done finish
 	mkdir -p $(CHECKS)/cases
 	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/place.odb DST_BAD_ODB=$(CHECKS)/cases/rotated_macro.odb \
 	    $(OPENROAD) -exit -no_init tests/cases/floorplan_rotated_macro.tcl
@@ -115,11 +117,17 @@ check-cases: check-scan $(CHECKS)/ir/activity/done
 	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/hold_flood.odb $(OPENROAD) -exit -no_init scripts/check_routed.tcl
 	cd $(DST_ROOT) && DST_BAD_ODB=$(CHECKS)/cases/scan_branch.odb $(OPENROAD) -exit -no_init tests/cases/routed_scan_branch.tcl
 	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/scan_branch.odb $(OPENROAD) -exit -no_init scripts/check_routed.tcl
-	cd $(DST_ROOT) && ! DST_ODB=$(DST_BUILD)/place.odb DST_IR_MODE=func DST_ACTIVITY=tests/cases/ir_bad_table \
-	    DST_IR_WORK=$(CHECKS)/cases $(OPENROAD) -exit -no_init scripts/ir_modes.tcl
+	cd $(DST_ROOT) && ! DST_ODB=$(DST_BUILD)/final.odb DST_SPEF=$(DST_BUILD)/final.spef DST_IR_MODE=func \
+	    DST_ACTIVITY=tests/cases/ir_bad_table DST_IR_WORK=$(CHECKS)/cases $(OPENROAD) -exit -no_init scripts/ir_modes.tcl
 	$(PYTHON) tests/cases/ir_all_toggle.py $(CHECKS)/ir/activity $(CHECKS)/cases/ir_hot
-	cd $(DST_ROOT) && ! DST_ODB=$(DST_BUILD)/place.odb DST_IR_MODE=func DST_ACTIVITY=$(CHECKS)/cases/ir_hot \
-	    DST_IR_WORK=$(CHECKS)/cases $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/ir_modes.tcl
+	cd $(DST_ROOT) && ! DST_ODB=$(DST_BUILD)/final.odb DST_SPEF=$(DST_BUILD)/final.spef DST_IR_MODE=func \
+	    DST_ACTIVITY=$(CHECKS)/cases/ir_hot DST_IR_WORK=$(CHECKS)/cases \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/ir_modes.tcl
+	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_BAD_ODB=$(CHECKS)/cases/ir_unhooked_pads.odb \
+	    $(OPENROAD) -exit -no_init tests/cases/ir_unhooked_pads.tcl
+	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/ir_unhooked_pads.odb DST_SPEF=$(DST_BUILD)/final.spef \
+	    DST_IR_MODE=shift DST_ACTIVITY=$(CHECKS)/ir/activity DST_IR_WORK=$(CHECKS)/cases \
+	    $(OPENROAD) -exit -no_init scripts/ir_modes.tcl
 	cp rtl/dst_out_port.v $(CHECKS)/cases/dst_out_port.v
 	patch $(CHECKS)/cases/dst_out_port.v tests/cases/reset_xcheck_out_valid.patch
 	cd $(DST_ROOT) && ! $(PYTHON) scripts/reset_xcheck.py --target rtl --work $(CHECKS)/cases/reset_xcheck \
@@ -134,6 +142,13 @@ check-cases: check-scan $(CHECKS)/ir/activity/done
 	    $(CHECKS)/cases/scan_swapped.v
 	cd $(DST_ROOT) && ! $(PYTHON) scripts/scan_shift.py --netlist $(CHECKS)/cases/scan_swapped.v \
 	    --map $(VIEWS_DIR)/dst_chip_scan_map.json --work $(CHECKS)/cases/scan_shift
+	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_BAD_ODB=$(CHECKS)/cases/pads_swapped.odb \
+	    $(OPENROAD) -exit -no_init tests/cases/pin_map_swapped_pads.tcl
+	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/pads_swapped.odb DST_SCAN_MAP=$(CHECKS)/cases/pads_swapped.json \
+	    $(OPENROAD) -exit -no_init scripts/scan_map.tcl > $(CHECKS)/cases/pads_swapped.log
+	grep -q '^FAIL port tdo: pad u_pad_tms is sg13g2_IOPadIn' $(CHECKS)/cases/pads_swapped.log
+	! DST_ODB=$(DST_BUILD)/final.odb DST_CDL_MASTERS=$(KIT_REF)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+	    DST_LVS_NETLIST=$(CHECKS)/cases/lvs_no_io.cdl $(OPENROAD) -exit -no_init $(DST_ROOT)/flow/lvs_netlist.tcl
 
 clean:
 	rm -rf build/dst_chip build/signoff

@@ -1,7 +1,7 @@
-# openroad -exit -no_init -threads 3 scripts/ir_modes.tcl, with DST_ODB (a placed or later
-# database with its grid), DST_IR_MODE (func, shift or mbist), DST_ACTIVITY (the tables of
-# scripts/ir_activity.py, for func and mbist) and DST_IR_WORK (a scratch folder); exits 1 when
-# a rail drops by 2% of the supply or more, and on anything missing
+# openroad -exit -no_init -threads 4 scripts/ir_modes.tcl, with DST_ODB (the routed database
+# with its grid), DST_SPEF (its extracted parasitics), DST_IR_MODE (func, shift or mbist),
+# DST_ACTIVITY (the tables of scripts/ir_activity.py, for func and mbist) and DST_IR_WORK (a
+# scratch folder); exits 1 when a rail drops by 2% of the supply or more, and on anything missing
 set root [file normalize [file join [file dirname [info script]] ..]]
 
 proc abort {message} {
@@ -9,7 +9,7 @@ proc abort {message} {
     exit 1
 }
 
-foreach name {DST_ODB DST_IR_MODE DST_IR_WORK} {
+foreach name {DST_ODB DST_SPEF DST_IR_MODE DST_IR_WORK} {
     if {![info exists ::env($name)]} {
         abort "ir_modes: $name is not set"
     }
@@ -20,6 +20,11 @@ if {$mode ni {func shift mbist}} {
 }
 if {$mode ne "shift" && ![info exists ::env(DST_ACTIVITY)]} {
     abort "ir_modes: DST_ACTIVITY is not set"
+}
+foreach name {DST_ODB DST_SPEF} {
+    if {![file exists $::env($name)]} {
+        abort "ir_modes: no $::env($name) for $name"
+    }
 }
 set work $::env(DST_IR_WORK)
 file mkdir $work
@@ -56,18 +61,201 @@ set limit_mv [expr {1000.0 * $supply * $limit_pct / 100.0}]
 foreach lib $libs {
     read_liberty $lib
 }
-if {![file exists $::env(DST_ODB)]} {
-    abort "ir_modes: no database $::env(DST_ODB)"
-}
 read_db $::env(DST_ODB)
+set block [ord::get_db_block]
+
+# pin rectangle of a master in die coordinates; the master's own box is carried along to
+# find the shift, so the instance's origin convention does not matter
+proc place_rect {inst x0 y0 x1 y1} {
+    set master [$inst getMaster]
+    set corners {}
+    foreach {x y} [list $x0 $y0 $x1 $y1 0 0 [$master getWidth] [$master getHeight]] {
+        switch [$inst getOrient] {
+            R0 {lappend corners $x $y}
+            R90 {lappend corners [expr {-$y}] $x}
+            R180 {lappend corners [expr {-$x}] [expr {-$y}]}
+            R270 {lappend corners $y [expr {-$x}]}
+            MX {lappend corners $x [expr {-$y}]}
+            MY {lappend corners [expr {-$x}] $y}
+            MXR90 {lappend corners $y $x}
+            MYR90 {lappend corners [expr {-$y}] [expr {-$x}]}
+        }
+    }
+    lassign $corners ax ay bx by cx cy dx dy
+    set box [$inst getBBox]
+    set shift_x [expr {[$box xMin] - min($cx, $dx)}]
+    set shift_y [expr {[$box yMin] - min($cy, $dy)}]
+    return [list [expr {min($ax, $bx) + $shift_x}] [expr {min($ay, $by) + $shift_y}] \
+        [expr {max($ax, $bx) + $shift_x}] [expr {max($ay, $by) + $shift_y}]]
+}
+
+# core-side shapes of the supply pads' pins on a rail: a pad cell faces the die edge nearest
+# to it, and the shapes in its inner half are the ones on the core side, while the
+# shapes at its outer edge go to the bond pad
+proc pad_pin_shapes {master_name net_name} {
+    global block
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        abort "ir_modes: no net $net_name"
+    }
+    set die [$block getDieArea]
+    set shapes {}
+    set pads {}
+    set unhooked {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        lappend pads [$inst getName]
+        set box [$inst getBBox]
+        set gaps [list [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}] \
+            [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}]]
+        set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+        set found 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne $net} {
+                continue
+            }
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    set layer [$geometry getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                        continue
+                    }
+                    set rect [place_rect $inst [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+                    lassign $rect x0 y0 x1 y1
+                    switch $side {
+                        0 {set inward [expr {($x0 + $x1) / 2.0 - [$box xMin]}]; set depth [$box getDX]}
+                        1 {set inward [expr {[$box xMax] - ($x0 + $x1) / 2.0}]; set depth [$box getDX]}
+                        2 {set inward [expr {($y0 + $y1) / 2.0 - [$box yMin]}]; set depth [$box getDY]}
+                        3 {set inward [expr {[$box yMax] - ($y0 + $y1) / 2.0}]; set depth [$box getDY]}
+                    }
+                    if {$inward > $depth / 2.0} {
+                        lappend shapes [list [$inst getName] [[$iterm getMTerm] getName] $layer $rect]
+                        set found 1
+                    }
+                }
+            }
+        }
+        if {!$found} {
+            lappend unhooked [$inst getName]
+        }
+    }
+    if {![llength $pads]} {
+        abort "ir_modes: no $master_name pads for $net_name in $::env(DST_ODB)"
+    }
+    if {[llength $unhooked]} {
+        abort "ir_modes: no core-side pin on $net_name at $master_name [join $unhooked {, }]"
+    }
+    return [list $pads $shapes]
+}
+
+# supply pads first, so that a database without them stops before the long steps
+set rails [list VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss]
+set pad_shapes [dict create]
+foreach {net master} $rails {
+    dict set pad_shapes $net [pad_pin_shapes $master $net]
+}
+
+proc read_table {path} {
+    if {![file exists $path]} {
+        abort "ir_modes: no activity table $path"
+    }
+    set stream [open $path]
+    set table [dict create]
+    set line_number 0
+    while {[gets $stream line] >= 0} {
+        incr line_number
+        if {[string index $line 0] eq "#" || $line eq ""} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]
+            || ![string is double -strict [lindex $fields 2]]} {
+            close $stream
+            abort "ir_modes: $path line $line_number is not name, density, duty"
+        }
+        dict set table [lindex $fields 0] [lrange $fields 1 2]
+    }
+    close $stream
+    if {![dict size $table]} {
+        abort "ir_modes: $path holds no activity"
+    }
+    return $table
+}
+
+# activity tables, read before the parasitics so that a broken one stops early
+set tables [dict create]
+switch $mode {
+    func {
+        set windows [lsort -dictionary [glob -nocomplain $::env(DST_ACTIVITY)/func_*.tsv]]
+        if {![llength $windows]} {
+            abort "ir_modes: no func_*.tsv in $::env(DST_ACTIVITY)"
+        }
+        foreach window $windows {
+            dict set tables $window [read_table $window]
+        }
+    }
+    mbist {
+        set window $::env(DST_ACTIVITY)/mbist.tsv
+        dict set tables $window [read_table $window]
+    }
+}
+
 read_sdc $root/sdc/dst_chip_$mode.sdc
 if {![info exists ::env(PLATFORM_DIR)]} {
     set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
 }
+# the layer resistances of the grid come from here; the signal nets take the SPEF
 source $root/flow/parasitics.tcl
-estimate_parasitics -placement
+read_spef $::env(DST_SPEF)
 
-set block [ord::get_db_block]
+# drivers the SPEF leaves out must be on nets without routing: outputs on no net, and
+# ports that abut their bond pads
+sta::with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+}
+set lines [split [string trim $annotation] \n]
+if {![regexp {^Found (\d+) unannotated drivers} [lindex $lines 0] -> unannotated]} {
+    abort "ir_modes: no annotation report for $::env(DST_SPEF)"
+}
+set unrouted 0
+set missing {}
+foreach line [lrange $lines 1 end] {
+    set name [string trim $line]
+    if {[regexp {^Found (\d+) partially unannotated drivers} $name -> partial]} {
+        if {$partial} {
+            abort "ir_modes: $partial drivers partly without parasitics in $::env(DST_SPEF)"
+        }
+        continue
+    }
+    if {$name eq ""} {
+        continue
+    }
+    set iterm [$block findITerm $name]
+    set net NULL
+    if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+    } elseif {[set bterm [$block findBTerm $name]] ne "NULL"} {
+        set net [$bterm getNet]
+    } else {
+        lappend missing $name
+        continue
+    }
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        incr unrouted
+    } else {
+        lappend missing $name
+    }
+}
+if {$unrouted + [llength $missing] != $unannotated} {
+    abort "ir_modes: annotation report lists [expr {$unrouted + [llength $missing]}] drivers, not $unannotated"
+}
+if {[llength $missing]} {
+    abort "ir_modes: [llength $missing] routed drivers without parasitics in $::env(DST_SPEF), first [lindex $missing 0]"
+}
+puts "parasitics from [file tail $::env(DST_SPEF)], $unannotated drivers without them, all on unrouted nets"
+
 set scene [sta::parse_scene keys]
 
 # cells added after the grid whose supply pins are on no net draw no current from it, so
@@ -149,33 +337,6 @@ proc register_outputs {inst} {
     return $pins
 }
 
-proc read_table {path} {
-    if {![file exists $path]} {
-        abort "ir_modes: no activity table $path"
-    }
-    set stream [open $path]
-    set table [dict create]
-    set line_number 0
-    while {[gets $stream line] >= 0} {
-        incr line_number
-        if {[string index $line 0] eq "#" || $line eq ""} {
-            continue
-        }
-        set fields [split $line \t]
-        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]
-            || ![string is double -strict [lindex $fields 2]]} {
-            close $stream
-            abort "ir_modes: $path line $line_number is not name, density, duty"
-        }
-        dict set table [lindex $fields 0] [lrange $fields 1 2]
-    }
-    close $stream
-    if {![dict size $table]} {
-        abort "ir_modes: $path holds no activity"
-    }
-    return $table
-}
-
 # activity from a simulated window: registers by their RTL names, kit cells of the RTL by
 # their pins, and the input ports; returns the number of registers annotated
 proc apply_table {table} {
@@ -241,13 +402,9 @@ foreach inst $pads {
 switch $mode {
     func {
         # the functional peak is the window of the processing phase with the most power
-        set windows [lsort -dictionary [glob -nocomplain $::env(DST_ACTIVITY)/func_*.tsv]]
-        if {![llength $windows]} {
-            abort "ir_modes: no func_*.tsv in $::env(DST_ACTIVITY)"
-        }
         set best ""
-        foreach window $windows {
-            set matched [apply_table [read_table $window]]
+        dict for {window table} $tables {
+            set matched [apply_table $table]
             set power [total_power]
             puts [format "func window %s: %.2f mW, %d of %d registers annotated" \
                 [file rootname [file tail $window]] [expr {1000.0 * $power}] $matched [llength $flops]]
@@ -256,12 +413,11 @@ switch $mode {
             }
         }
         lassign $best window power matched
-        apply_table [read_table $window]
-        set source "[file rootname [file tail $window]], the highest of [llength $windows] windows"
+        apply_table [dict get $tables $window]
+        set source "[file rootname [file tail $window]], the highest of [dict size $tables] windows"
     }
     mbist {
-        set window $::env(DST_ACTIVITY)/mbist.tsv
-        set matched [apply_table [read_table $window]]
+        set matched [apply_table [dict get $tables $window]]
         set source "mbist window"
     }
     shift {
@@ -285,98 +441,10 @@ switch $mode {
     }
 }
 set power [total_power]
-puts [format "%s power %.2f mW at %s, macros %.2f mW, pads at rest %.2f mW (%s), %d of %d registers annotated" \
-    $mode [expr {1000.0 * $power}] $corner [expr {1000.0 * [lindex [sta::design_power $scene] 19]}] \
+puts [format "%s power %.2f mW at %s with %s, macros %.2f mW, pads at rest %.2f mW (%s), %d of %d registers annotated" \
+    $mode [expr {1000.0 * $power}] $corner [file tail $::env(DST_SPEF)] \
+    [expr {1000.0 * [lindex [sta::design_power $scene] 19]}] \
     [expr {1000.0 * [pad_power]}] $source $matched [llength $flops]]
-
-# sources at the supply pads: the grid's straps land on the pad ring at every I/O cell, and
-# each pad feeds the nearest landing on either side of it and any on itself; the I/O ring's
-# own bus between the pad and those landings is not modelled
-proc pad_sources {master net_name} {
-    global block
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set net [$block findNet $net_name]
-    set wires {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] in {TopMetal1 TopMetal2}} {
-                lappend wires $box
-            }
-        }
-    }
-
-    # landings of straps on the ring, by side and position along it
-    set landings {}
-    set pads {}
-    foreach inst [$block getInsts] {
-        set name [[$inst getMaster] getName]
-        if {![regexp {^sg13g2_(IOPad|Filler|Corner)} $name]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set gaps [list [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}] \
-            [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}]]
-        set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
-        set vertical [expr {$side < 2}]
-        if {$name eq $master} {
-            lappend pads [list [$inst getName] $side \
-                [expr {$vertical ? [$box yMin] : [$box xMin]}] [expr {$vertical ? [$box yMax] : [$box xMax]}]]
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne $net} {
-                continue
-            }
-            set pin [$iterm getBBox]
-            foreach wire $wires {
-                set x0 [expr {max([$wire xMin], [$pin xMin])}]
-                set y0 [expr {max([$wire yMin], [$pin yMin])}]
-                set x1 [expr {min([$wire xMax], [$pin xMax])}]
-                set y1 [expr {min([$wire yMax], [$pin yMax])}]
-                if {$x1 > $x0 && $y1 > $y0} {
-                    set x [expr {($x0 + $x1) / 2.0}]
-                    set y [expr {($y0 + $y1) / 2.0}]
-                    lappend landings [list $side [expr {$vertical ? $y : $x}] $x $y [expr {max($x1 - $x0, $y1 - $y0)}]]
-                }
-            }
-        }
-    }
-
-    set rows [dict create]
-    set unfed {}
-    foreach pad $pads {
-        lassign $pad name side low high
-        set below ""
-        set above ""
-        set chosen {}
-        foreach landing $landings {
-            lassign $landing where position
-            if {$where != $side} {
-                continue
-            }
-            if {$position >= $low && $position <= $high} {
-                lappend chosen $landing
-            } elseif {$position < $low && ($below eq "" || $position > [lindex $below 1])} {
-                set below $landing
-            } elseif {$position > $high && ($above eq "" || $position < [lindex $above 1])} {
-                set above $landing
-            }
-        }
-        foreach landing [list $below $above] {
-            if {$landing ne ""} {
-                lappend chosen $landing
-            }
-        }
-        if {![llength $chosen]} {
-            lappend unfed $name
-        }
-        foreach landing $chosen {
-            lassign $landing where position x y size
-            dict set rows [list [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {double($size) / $dbu}]] 1
-        }
-    }
-    return [list [dict keys $rows] [llength $pads] $unfed]
-}
 
 # analyze_power_grid takes each instance's current as its power over the supply it is
 # given, so the supply is given as the nominal over 1.25; every current and every drop is
@@ -385,48 +453,100 @@ set solve_supply [expr {$supply / $scale}]
 set_pdnsim_net_voltage -net VDD -voltage $solve_supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
+# Sources are the pads' core-side pin shapes, given as pins of the rail's own port. Without
+# a source file analyze_power_grid holds every grid node inside a pin of the net at the
+# source level, on the pin's own layer, which a source file cannot do (it reaches only the
+# top routing layer). The port's existing pins repeat the straps and the bond pads, so
+# they are marked with the tool's PSM_DISCONNECT property to keep their shapes in the grid
+# and out of the sources. Nothing here is written back to the database.
+proc attach_sources {net_name shapes} {
+    global block
+    set net [$block findNet $net_name]
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} {
+        abort "ir_modes: $net_name has [llength $bterms] ports, expected one"
+    }
+    set bterm [lindex $bterms 0]
+    foreach bpin [$bterm getBPins] {
+        set flag [odb::dbBoolProperty_find $bpin PSM_DISCONNECT]
+        if {$flag eq "NULL"} {
+            odb::dbBoolProperty_create $bpin PSM_DISCONNECT 1
+        } else {
+            $flag setValue 1
+        }
+    }
+    foreach shape $shapes {
+        lassign $shape pad pin layer rect
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$rect
+        $bpin setPlacementStatus FIRM
+    }
+}
+
 set failed 0
-foreach {net master level} [list VDD sg13g2_IOPadVdd $solve_supply VSS sg13g2_IOPadVss 0.0] {
-    lassign [pad_sources $master $net] rows pad_count unfed
-    if {$pad_count == 0} {
-        abort "ir_modes: no $master pads for $net"
-    }
-    if {[llength $unfed]} {
-        abort "ir_modes: no strap of $net lands on the pad ring beside $unfed"
-    }
-    set vsrc $work/$mode.$net.vsrc
-    set stream [open $vsrc w]
-    foreach row $rows {
-        lassign $row x y size
-        puts $stream [format "%.3f,%.3f,%.3f,%g" $x $y $size $level]
+set dbu [$block getDbUnitsPerMicron]
+foreach {net master} $rails {
+    lassign [dict get $pad_shapes $net] pad_names shapes
+    set level [expr {$net eq "VDD" ? $solve_supply : 0.0}]
+    attach_sources $net $shapes
+
+    # record of the sources
+    set stream [open $work/$mode.$net.sources w]
+    puts $stream "pad,pin,layer,x0,y0,x1,y1"
+    foreach shape $shapes {
+        lassign $shape pad pin layer rect
+        puts $stream [join [concat $pad $pin [$layer getName] \
+            [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}]] ,]
     }
     close $stream
+
     set voltages $work/$mode.$net.voltage.csv
     file delete $voltages
-    analyze_power_grid -net $net -vsrc $vsrc -voltage_file $voltages
+    analyze_power_grid -net $net -voltage_file $voltages
     if {![file exists $voltages]} {
         abort "ir_modes: analyze_power_grid wrote no $voltages"
     }
 
-    # worst node against the source level
+    # worst cell pin against the source level, and the pads' own pins, which must sit at it
     set stream [open $voltages]
+    gets $stream header
+    if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+        close $stream
+        abort "ir_modes: $voltages starts with an unknown header"
+    }
     set worst 0.0
+    set worst_pin ""
     set nodes 0
+    set pad_pins 0
+    set line_number 1
     while {[gets $stream line] >= 0} {
+        incr line_number
         set fields [split $line ,]
-        set value [string trim [lindex $fields end]]
-        if {![string is double -strict $value]} {
-            continue
+        set value [lindex $fields 5]
+        if {[llength $fields] != 6 || ![string is double -strict $value]} {
+            close $stream
+            abort "ir_modes: $voltages line $line_number is not a pin voltage"
         }
         incr nodes
         set drop [expr {$net eq "VDD" ? $level - $value : $value - $level}]
+        if {[lindex $fields 0] in $pad_names} {
+            incr pad_pins
+            if {abs($drop) > 1e-6} {
+                close $stream
+                abort "ir_modes: [lindex $fields 0] is [format %.3f [expr {1000.0 * $drop}]] mV off the $net source level, so the sources are not at its pins"
+            }
+        }
         if {$drop > $worst} {
             set worst $drop
+            set worst_pin "[lindex $fields 0]/[lindex $fields 1] at ([lindex $fields 3], [lindex $fields 4])"
         }
     }
     close $stream
     if {$nodes == 0} {
         abort "ir_modes: no voltages read from $voltages"
+    }
+    if {$pad_pins < [llength $pad_names]} {
+        abort "ir_modes: $voltages holds $pad_pins pins of the [llength $pad_names] $master pads"
     }
     set drop_mv [expr {1000.0 * $worst}]
     set drop_pct [expr {100.0 * $worst / $supply}]
@@ -434,9 +554,9 @@ foreach {net master level} [list VDD sg13g2_IOPadVdd $solve_supply VSS sg13g2_IO
     if {$verdict eq "FAIL"} {
         incr failed
     }
-    puts [format "%s ir %s %s: worst static drop %.2f mV, %.3f%% of %.2f V at %.2f times %.2f mW (limit %.0f%%, %.1f mV), %d sources beside %d %s, %d cell pins" \
+    puts [format "%s ir %s %s: worst static drop %.2f mV, %.3f%% of %.2f V at %.2f times %.2f mW (limit %.0f%%, %.1f mV), sources on %d core-side pin shapes of %d %s, %d cell pins, worst at %s" \
         $verdict $mode $net $drop_mv $drop_pct $supply $scale [expr {1000.0 * $power}] $limit_pct $limit_mv \
-        [llength $rows] $pad_count $master $nodes]
+        [llength $shapes] [llength $pad_names] $master $nodes $worst_pin]
 }
 
 if {$failed} {
