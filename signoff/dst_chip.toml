@@ -53,6 +53,15 @@ sdc = ["sdc/dst_chip_capture.sdc"]
 name = "mbist"
 sdc = ["sdc/dst_chip_mbist.sdc"]
 
+# the fault bench binds fault modules into the kit's macro models, which the chip bench may not
+# do, so its run counts for coverage and mutants but neither at a release nor in gatesim
+[[extra_bench]]
+top = "dst_chip_tb"
+files = ["tb/dst_chip_tb.sv", "tb/dst_macro_fault.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=mbist_faults"]
+
 # output pads drive the 10 pF board load, tdo 9.5 pF; their Liberty caps the pad pin near
 # 2.1 pF, while the delay tables reach 10 pF and more
 # scan stitched by the flow: compared in functional mode, with the scan ports left out
