@@ -15,21 +15,45 @@ import klayout.db as db
 import pya
 
 FILLER = 22
+THREADS = 4
+
+# gds layer, routing direction and the share of each 200 um bin that drawn metal and fill
+# together are brought up to; the limits are the kit's Metal(n):filler rules (MFil)
+METALS = {
+    "Metal1": (8, "horizontal", 0.45),
+    "Metal2": (10, "vertical", 0.50),
+    "Metal3": (30, "horizontal", 0.45),
+    "Metal4": (50, "vertical", 0.45),
+    "Metal5": (67, "horizontal", 0.45),
+}
+FILL_CLEARANCE = 0.42
+FILL_SPACE = 0.42
+FILL_WIDTH_MIN = 1.0
+FILL_WIDTH_MAX = 5.0
+FILL_AREA_MIN = 1.0
+FILL_TRANS_SPACE = 1.0
+GRID = 0.005
 
 # gds layer, fill box (w, h), gap between fill boxes, clearance to drawn shapes of the
-# same layer; the values follow the kit's fill rules (MFil, AFil, TM1Fil, TM2Fil)
-METALS = {
-    "Metal1": (8, 5.0, 2.0, 1.2, 0.42),
-    "Metal2": (10, 5.0, 2.0, 1.2, 0.42),
-    "Metal3": (30, 5.0, 2.0, 1.2, 0.42),
-    "Metal4": (50, 5.0, 2.0, 1.2, 0.42),
-    "Metal5": (67, 5.0, 2.0, 1.2, 0.42),
+# same layer (TM1Fil, TM2Fil)
+TOP_METALS = {
     "TopMetal1": (126, 10.0, 10.0, 3.05, 3.0),
     "TopMetal2": (134, 10.0, 10.0, 3.05, 3.0),
 }
 ACTIV, GATPOLY, TRANS, EDGESEAL, NO_METAL_FILL = 1, 5, 26, 39, 160
 NO_FILL = 23
 SLIT = 24
+
+# density windows as the kit's density deck places them
+WINDOW = 800.0
+WINDOW_STEP = 400.0
+BIN = 200.0
+DENSITY_MIN = {"Metal1": 0.35, "Metal2": 0.35, "Metal3": 0.35, "Metal4": 0.35, "Metal5": 0.35,
+               "TopMetal1": 0.25, "TopMetal2": 0.25}
+DENSITY_MAX = {"Metal1": 0.60, "Metal2": 0.60, "Metal3": 0.60, "Metal4": 0.60, "Metal5": 0.60,
+               "TopMetal1": 0.70, "TopMetal2": 0.70}
+WINDOW_MIN = 0.25
+WINDOW_MAX = 0.75
 
 
 def argument(name, default=None):
@@ -65,7 +89,202 @@ def fill(layout, top, region, name, number, width, height, gap):
     box = db.Box(0, 0, round(width / dbu), round(height / dbu))
     cell.shapes(layout.layer(number, FILLER)).insert(box)
     top.fill_region(region, cell.cell_index(), box.enlarged(margin, margin), None)
-    return shapes(layout, top, number, FILLER).area() * dbu * dbu
+    return shapes(layout, top, number, FILLER).area() * layout.dbu * layout.dbu
+
+
+def opened(region, half):
+    """Region without the parts narrower than twice half."""
+    return region.sized(-half).sized(half)
+
+
+def stripes(frame, vertical, width, pitch):
+    """Bars of the given width on a pitch, across the frame."""
+    bars = db.Region()
+    if vertical:
+        for x in range(frame.left, frame.right, pitch):
+            bars.insert(db.Box(x, frame.bottom, x + width, frame.top))
+    else:
+        for y in range(frame.bottom, frame.top, pitch):
+            bars.insert(db.Box(frame.left, y, frame.right, y + width))
+    return bars
+
+
+def pieces_of(free, vertical, dbu):
+    """Free space cut into fill shapes that run along the routing direction.
+
+    Channels between wires keep their whole width up to the kit's maximum and are cut only
+    along their length; open areas are cut into columns of the maximum width first.
+    """
+    half_min = round(FILL_WIDTH_MIN / 2 / dbu)
+    half_max = round(FILL_WIDTH_MAX / 2 / dbu)
+    space = round(FILL_SPACE / dbu)
+    pitch = round(FILL_WIDTH_MAX / dbu) + space
+    frame = free.bbox().enlarged(pitch, pitch)
+
+    allowed = free
+    free = opened(free, half_min)
+    wide = opened(free, half_max)
+    narrow = free - wide.sized(space)
+    columns = wide - stripes(frame, vertical, space, pitch)
+    pieces = (columns + narrow) - stripes(frame, not vertical, space, pitch)
+    pieces = opened(pieces, half_min)
+
+    # a stepped channel can still exceed the maximum across, so those are cut both ways
+    limit = round(FILL_WIDTH_MAX / dbu) + 1
+    large = pieces.with_bbox_max(limit, None)
+    if not large.is_empty():
+        cut = opened(large - stripes(frame, vertical, space, pitch), half_min)
+        pieces = pieces.with_bbox_max(0, limit) + cut.with_bbox_max(0, limit)
+
+    pieces = pieces.with_area(round(FILL_AREA_MIN / dbu / dbu), None, False)
+
+    # the cut corners of the sizing steps can reach past the free space at the corners of
+    # obstacles, so every shape must lie within it whole
+    outside = pieces - allowed
+    if not outside.is_empty():
+        pieces = pieces.not_interacting(outside)
+
+    # only right-angled shapes on the manufacturing grid are kept
+    pieces = pieces.rectilinear()
+    grid = round(GRID / dbu)
+    offgrid = pieces.grid_check(grid, grid).polygons(1)
+    if not offgrid.is_empty():
+        pieces = pieces.not_interacting(offgrid)
+
+    # shapes left closer than the fill spacing, corner to corner, are dropped
+    close = pieces.space_check(space).polygons(1)
+    if not close.is_empty():
+        pieces = pieces.not_interacting(close)
+    return pieces
+
+
+class Areas(db.TileOutputReceiver):
+    def __init__(self):
+        self.areas = {}
+
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        self.areas[(ix, iy)] = obj
+
+
+def bin_areas(region, origin, count, dbu):
+    """Merged area of the region in each bin of a grid, by tile, on several threads."""
+    processor = db.TilingProcessor()
+    processor.input("shapes", region)
+    processor.dbu = dbu
+    processor.tile_size(BIN, BIN)
+    processor.tile_origin(origin[0] * dbu, origin[1] * dbu)
+    processor.tiles(count[0], count[1])
+    processor.threads = THREADS
+    receiver = Areas()
+    processor.output("areas", receiver)
+    processor.queue("_output(areas, (shapes & _tile).area)")
+    processor.execute("metal area by bin")
+    return receiver.areas
+
+
+class Density:
+    """Metal area per bin and per density window of the die, with the memories counted at
+    the mean density of their own metal, spread over their outlines."""
+
+    def __init__(self, die, dbu, blocks):
+        self.die = die
+        self.dbu = dbu
+        self.blocks = blocks
+        step = round(WINDOW_STEP / dbu)
+        size = round(WINDOW / dbu)
+        columns = max(1 + (die.width() - size) // step, 1)
+        rows = max(1 + (die.height() - size) // step, 1)
+        xs = [die.left + step * i for i in range(columns)]
+        ys = [die.bottom + step * i for i in range(rows)]
+        if die.width() > size + (columns - 1) * step:
+            xs.append(die.right - size)
+        if die.height() > size + (rows - 1) * step:
+            ys.append(die.top - size)
+        self.windows = [db.Box(x, y, min(x + size, die.right), min(y + size, die.top)) for x in xs for y in ys]
+
+    def block_area(self, box):
+        area = 0.0
+        for outline, density in self.blocks:
+            overlap = outline & box
+            if not overlap.empty():
+                area += density * overlap.area()
+        return area
+
+    def bins(self, region):
+        bin = round(BIN / self.dbu)
+        count = (-(-self.die.width() // bin), -(-self.die.height() // bin))
+        areas = bin_areas(region, (self.die.left, self.die.bottom), count, self.dbu)
+        result = {}
+        for (ix, iy), area in areas.items():
+            box = db.Box(self.die.left + ix * bin, self.die.bottom + iy * bin,
+                         self.die.left + (ix + 1) * bin, self.die.bottom + (iy + 1) * bin) & self.die
+            result[(ix, iy)] = (area + self.block_area(box), box)
+        return result
+
+    def report(self, region):
+        """Global density, and the windows of least and most metal."""
+        bin = round(BIN / self.dbu)
+        per_window = {}
+        groups = {}
+        for window in self.windows:
+            offset = ((window.left - self.die.left) % bin, (window.bottom - self.die.bottom) % bin)
+            groups.setdefault(offset, []).append(window)
+        total = None
+        for offset, windows in groups.items():
+            origin = (self.die.left + offset[0] - (bin if offset[0] else 0),
+                      self.die.bottom + offset[1] - (bin if offset[1] else 0))
+            count = (-(-(self.die.right - origin[0]) // bin), -(-(self.die.top - origin[1]) // bin))
+            areas = bin_areas(region, origin, count, self.dbu)
+            if offset == (0, 0):
+                total = sum(areas.values())
+            for window in windows:
+                ix0 = (window.left - origin[0]) // bin
+                iy0 = (window.bottom - origin[1]) // bin
+                ix1 = -(-(window.right - origin[0]) // bin)
+                iy1 = -(-(window.top - origin[1]) // bin)
+                area = sum(areas.get((ix, iy), 0) for ix in range(ix0, ix1) for iy in range(iy0, iy1))
+                per_window[window] = (area + self.block_area(window)) / window.area()
+        total += self.block_area(self.die)
+        low = min(per_window, key=per_window.get)
+        high = max(per_window, key=per_window.get)
+        outside = sum(1 for value in per_window.values() if not WINDOW_MIN <= value <= WINDOW_MAX)
+        return total / self.die.area(), (low, per_window[low]), (high, per_window[high]), outside
+
+
+def thin(pieces, bins, target, dbu, die):
+    """Pieces kept in each bin so that drawn metal and fill reach the target share, spread
+    evenly through the bin."""
+    bin = round(BIN / dbu)
+    offered = {}
+    for piece in pieces.each():
+        center = piece.bbox().center()
+        key = ((center.x - die.left) // bin, (center.y - die.bottom) // bin)
+        offered[key] = offered.get(key, 0) + piece.area()
+    share = {}
+    for key, area in offered.items():
+        drawn, box = bins.get(key, (0, None))
+        wanted = target * box.area() - drawn if box is not None else 0
+        share[key] = min(max(wanted / area, 0.0), 1.0)
+    kept = db.Region()
+    credit = {}
+    for piece in pieces.each():
+        center = piece.bbox().center()
+        key = ((center.x - die.left) // bin, (center.y - die.bottom) // bin)
+        credit[key] = credit.get(key, 0.0) + share[key]
+        if credit[key] >= 1.0:
+            credit[key] -= 1.0
+            kept.insert(piece)
+    return kept
+
+
+def report_line(name, layout, density, region, started):
+    dbu = layout.dbu
+    value, (low_box, low), (high_box, high), outside = density.report(region)
+    limits = f"[{100 * DENSITY_MIN[name]:.0f}..{100 * DENSITY_MAX[name]:.0f}%]"
+    print(f"{name:10s} density {100 * value:5.1f}% {limits}  window min {100 * low:5.1f}% at "
+          f"({low_box.left * dbu:.0f},{low_box.bottom * dbu:.0f})  max {100 * high:5.1f}% at "
+          f"({high_box.left * dbu:.0f},{high_box.bottom * dbu:.0f})  windows outside {100 * WINDOW_MIN:.0f}..{100 * WINDOW_MAX:.0f}%: {outside}"
+          f"  ({time.time() - started:.0f} s)")
 
 
 def main():
@@ -128,35 +347,56 @@ def main():
     macros.merge()
     cells.merge()
 
-    die_area = die.area() * dbu * dbu
     trans = shapes(layout, top, TRANS, skip=pad_cells | macro_cells)
     blocked = trans + shapes(layout, top, NO_METAL_FILL, skip=pad_cells | macro_cells)
+    keepout_clear = keepout_region.sized(round(FILL_SPACE / dbu))
+    store = db.DeepShapeStore()
+    store.threads = THREADS
 
-    for name, (number, box_width, box_height, gap, clearance) in METALS.items():
-        # the memories' arrays are skipped below Metal5, where their outlines are kept clear;
-        # pad metal is always read, because the pads' top metals reach past their outlines
+    print(f"{'':10s} density over the die {die.to_dtype(dbu)}, windows {WINDOW:.0f} um on a {WINDOW_STEP:.0f} um step")
+    for name, (number, direction, share) in METALS.items():
+        # the memories' arrays are skipped below Metal5, where their outlines are kept clear,
+        # and counted at the mean density of their own metal; pad metal is always read,
+        # because the pads' top metals reach past their outlines
         skip = macro_cells if number < 67 else set()
-        drawn = shapes(layout, top, number, skip=skip) + shapes(layout, top, number, 2, skip=skip)
-        # a box keeps half its gap from the edge of the allowed area, which covers the
-        # clearance of the thin metals without sizing millions of wires
+        blocks = []
+        if skip:
+            index = layout.layer(number, 0)
+            for instance in top.each_inst():
+                if instance.cell_index in skip:
+                    own = db.Region(instance.cell.begin_shapes_rec(index), store).merged().area()
+                    blocks.append((instance.bbox(), own / instance.cell.bbox().area()))
+        density = Density(die, dbu, blocks)
+
+        drawn = shapes(layout, top, number, skip=skip)
+        pins = shapes(layout, top, number, 2, skip=skip)
+        clearance = round(FILL_CLEARANCE / dbu)
+        avoid = (drawn + pins + shapes(layout, top, number, NO_FILL) + shapes(layout, top, number, SLIT)).sized(clearance)
+        avoid += pads.sized(clearance) + blocked + trans.sized(round(FILL_TRANS_SPACE / dbu)) + keepout_clear
+        if skip:
+            avoid += macros.sized(clearance)
+        free = frame - avoid
+        pieces = pieces_of(free, direction == "vertical", dbu)
+
+        metal = drawn - shapes(layout, top, number, SLIT)
+        bins = density.bins(metal)
+        kept = thin(pieces, bins, share, dbu, die)
+        cell = layout.create_cell(f"dst_fill_{name}")
+        cell.shapes(layout.layer(number, FILLER)).insert(kept)
+        top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+        print(f"{name:10s} free {free.area() * dbu * dbu / 1e6:6.3f} mm2, fill shapes {pieces.area() * dbu * dbu / 1e6:6.3f} mm2, "
+              f"{kept.count()} kept of {pieces.count()}, {kept.area() * dbu * dbu / 1e6:6.3f} mm2")
+        report_line(name, layout, density, metal + kept, started)
+
+    for name, (number, box_width, box_height, gap, clearance) in TOP_METALS.items():
+        drawn = shapes(layout, top, number)
         if clearance > gap / 2:
             drawn = drawn.sized(round((clearance - gap / 2) / dbu))
         avoid = drawn + shapes(layout, top, number, NO_FILL) + shapes(layout, top, number, SLIT) + pads
-        avoid += blocked + trans.sized(round((4.9 if number > 100 else 1.0) / dbu))
-        if number < 100:
-            avoid += keepout_region
-            if number < 67:
-                avoid += macros
-        added = fill(layout, top, frame - avoid, name, number, box_width, box_height, gap)
-
-        # the routed logic leaves few gaps for the large boxes, which kept the lower metals
-        # under the kit's density minimum there, so the gaps that remain get 2 um boxes; the
-        # kit's 1 um boxes added a third more on Metal2 for seven times the run time
-        if number < 100:
-            placed = shapes(layout, top, number, FILLER).sized(round(gap / 2 / dbu))
-            added = fill(layout, top, frame - avoid - placed, f"{name}_small", number, 2.0, 2.0, gap)
-        density = (drawn.merged().area() * dbu * dbu + added) / die_area
-        print(f"{name:10s} fill {added / 1e6:7.3f} mm2, with the drawn metal outside pads and memories {100 * density:5.1f}% of the die  ({time.time() - started:.0f} s)")
+        avoid += blocked + trans.sized(round(4.9 / dbu)) + keepout_clear
+        fill(layout, top, frame - avoid, name, number, box_width, box_height, gap)
+        metal = (shapes(layout, top, number) + shapes(layout, top, number, FILLER)) - shapes(layout, top, number, SLIT)
+        report_line(name, layout, Density(die, dbu, []), metal, started)
 
     # active fill only outside every cell outline, pads and macros included, so the kit's
     # distances to poly, contacts, wells and transistors inside them hold by the margin
