@@ -9,7 +9,8 @@ plans, and the design's own hazards. Each finding below gives the failing case, 
 severity, the fix now in the specification or the reason for none, and the test or run
 that covers it. A second review of the revised plan gave DR9 to DR14, the project's
 own netlist checks of the first full layout gave DR15 and DR16, and the sign-off of the
-full pass from a clean checkout gave DR17 to DR20.
+full pass from a clean checkout gave DR17 to DR20. DR17 to DR20 are covered by run
+"Square die" only where the table says so.
 
 The chip testbench runs are named workload (with receiver stalls on its second frame),
 mbist, resets, ring, deadline (with an incompressible frame sent plain) and tap. The tone
@@ -193,7 +194,7 @@ clean checkout"), and ``make check-model`` passes in the continuous integration.
      - The die side is set by the axis that needs more, and the core is centred on the
        other axis on its own grid: 3258.36 um square, core from (363.84, 362.88).
      - ``signoff run``, figures ``die_area_um2`` and ``die_side_difference_um``
-       (full pass "Closure pass")
+       (not yet run; the outline is printed by ``scripts/outline.py`` in run "Square die")
    * - DR18
      - A top routing layer of Metal5 counted the chip's ports, which are bond pads on
        TopMetal2, so no chip in a pad ring could meet it, and it did not show a signal
@@ -202,14 +203,14 @@ clean checkout"), and ``make check-model`` passes in the continuous integration.
      - The rule is held on signal wires: their length on TopMetal1 and on TopMetal2 must
        be 0.
      - ``signoff run``, figures ``wire_length_TopMetal1_um`` and
-       ``wire_length_TopMetal2_um`` (full pass "Closure pass")
+       ``wire_length_TopMetal2_um`` (run "Square die": 0 um each)
    * - DR19
      - ``tdo`` was loaded with 10 pF, which with the pad's own 0.25 pF lies beyond the
        10 pF to which every three-state pad of the kit is characterized.
      - low
      - The test board must keep the ``tdo`` line at 9.5 pF. The constraints set that load
        on ``tdo`` alone, and the interface and integration documents state it.
-     - ``signoff run``, electrical (full pass "Closure pass")
+     - ``signoff run``, electrical (run "Square die")
    * - DR20
      - Fixed 5 um and 2 um fill boxes with 0.6 um of clearance left the gaps between
        routed wires empty, so Metal2 reached 29.1% against the kit's 35% and windows of
@@ -218,4 +219,5 @@ clean checkout"), and ``make check-model`` passes in the continuous integration.
      - Fill follows the free space of each metal, cut along its routing direction
        within the kit's fill widths and spacing, and the fill script prints each layer's
        global and worst-window density.
-     - ``signoff run``, drc (full pass "Closure pass")
+     - ``signoff run``, drc (not yet run on the new fill; its density print in run
+       "Square die")

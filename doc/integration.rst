@@ -2,9 +2,14 @@
 Integration notes
 =================
 
-Inesite-DST is delivered as one flat chip, ``dst_chip``, with its own pad ring and seal
-ring. There is no level below it to integrate. These notes cover what the package, board
-and test groups need beyond the port behaviour given in the document "Interface".
+Inesite-DST is delivered as one flat chip, ``dst_chip``, with its own pad ring, seal ring
+and fill. There is no level below it to integrate. The chip is a square die of about
+3258.36 x 3258.36 um with 72 pads, and the core clock ``clk`` runs at 101.6064 MHz.
+The port behaviour and the registers are specified in the document
+"Interface", and the design and its budgets in the document "Inesite-DST specification".
+
+The die runs from (0, 0) to (3258.36, 3258.36) um and the core from (363.84, 362.88) to
+(2894.40, 2895.48) um.
 
 
 Pad ring
@@ -12,14 +17,22 @@ Pad ring
 
 The ring uses the kit's ``sg13g2_io`` cells. The I/O cells are 80 x 180 um, the corners
 are ``sg13g2_Corner`` (180 x 180 um), and the gaps are closed with ``sg13g2_Filler``
-cells so that the supply rails of the ring run unbroken. A 70 x 70 um bond pad
-(``bondpad_70x70``) sits outside each I/O cell, and the seal ring lies a further 70 um
-out. The floorplan places the pads by query, side by side in the order that its pad
-ring script fixes, and the pin map gives the final position of each.
+cells, so the supply rails of the ring run unbroken. A 70 x 70 um bond pad
+(``bondpad_70x70``) sits outside each of the 72 pad cells, and the seal ring lies a
+further 70 um out. Each signal pad is a 3.3 V CMOS pad.
+
+The tables give the pads of each side in the order in which they stand, west and east
+from south to north, north and south from west to east. The supply pads are taken in
+the order of their instance names, so the side letter in a supply instance name does not
+name the side on which it stands. The chain and pin map gives the bond-pad centre of
+every signal pad in die coordinates.
+
+The pin map also gives the bond-pad centre of each supply pad, taken as the bond pad
+nearest to its pad cell.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 12 12 12 12
+   :widths: 16 20 16 16 16 16
 
    * - Side
      - Signal pads
@@ -28,119 +41,528 @@ ring script fixes, and the pin map gives the final position of each.
      - IOVDD
      - IOVSS
    * - west
-     - ``dsd_data[5:0]``, ``dsd_bclk``, ``clk``, ``rst_n`` (9)
+     - 9
      - 2
      - 2
      - 1
      - 1
    * - east
-     - ``out_data[7:0]``, ``out_valid``, ``out_clk``, ``out_ready``, ``out_error`` (12)
+     - 12
      - 1
      - 1
      - 2
      - 2
    * - south
-     - ``ring_clk``, ``ring_rst_n``, ``ring_din``, ``ring_dout``, ``tck``, ``tms``,
-       ``tdi``, ``tdo``, ``trst_n`` (9)
+     - 9
      - 2
      - 2
      - 2
      - 2
    * - north
-     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (18)
+     - 18
      - 1
      - 1
      - 1
      - 1
 
-That is 48 signal pads and 24 supply pads, 15, 18, 17 and 22 to a side.
+West side
+---------
 
+.. csv-table::
+   :header: Position, Pad, Direction, Pad cell, Instance
+   :widths: 10 22 18 28 22
+
+   1, ``IOVSS``, supply, ``sg13g2_IOPadIOVss``, ``u_pad_iovss_e0``
+   2, ``dsd_data[0]``, in, ``sg13g2_IOPadIn``, ``u_pad_dsd_data_0``
+   3, ``dsd_data[1]``, in, ``sg13g2_IOPadIn``, ``u_pad_dsd_data_1``
+   4, ``dsd_data[2]``, in, ``sg13g2_IOPadIn``, ``u_pad_dsd_data_2``
+   5, ``VDD``, supply, ``sg13g2_IOPadVdd``, ``u_pad_vdd_e0``
+   6, ``VSS``, supply, ``sg13g2_IOPadVss``, ``u_pad_vss_e0``
+   7, ``dsd_data[3]``, in, ``sg13g2_IOPadIn``, ``u_pad_dsd_data_3``
+   8, ``dsd_data[4]``, in, ``sg13g2_IOPadIn``, ``u_pad_dsd_data_4``
+   9, ``dsd_data[5]``, in, ``sg13g2_IOPadIn``, ``u_pad_dsd_data_5``
+   10, ``dsd_bclk``, in, ``sg13g2_IOPadIn``, ``u_pad_dsd_bclk``
+   11, ``VDD``, supply, ``sg13g2_IOPadVdd``, ``u_pad_vdd_n0``
+   12, ``VSS``, supply, ``sg13g2_IOPadVss``, ``u_pad_vss_n0``
+   13, ``clk``, in, ``sg13g2_IOPadIn``, ``u_pad_clk``
+   14, ``rst_n``, in, ``sg13g2_IOPadIn``, ``u_pad_rst_n``
+   15, ``IOVDD``, supply, ``sg13g2_IOPadIOVdd``, ``u_pad_iovdd_e0``
+
+
+East side
+---------
+
+.. csv-table::
+   :header: Position, Pad, Direction, Pad cell, Instance
+   :widths: 10 22 18 28 22
+
+   1, ``IOVSS``, supply, ``sg13g2_IOPadIOVss``, ``u_pad_iovss_e1``
+   2, ``IOVDD``, supply, ``sg13g2_IOPadIOVdd``, ``u_pad_iovdd_e1``
+   3, ``out_data[0]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_out_data_0``
+   4, ``out_data[1]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_out_data_1``
+   5, ``out_data[2]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_out_data_2``
+   6, ``out_data[3]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_out_data_3``
+   7, ``VDD``, supply, ``sg13g2_IOPadVdd``, ``u_pad_vdd_s0``
+   8, ``VSS``, supply, ``sg13g2_IOPadVss``, ``u_pad_vss_s0``
+   9, ``out_data[4]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_out_data_4``
+   10, ``out_data[5]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_out_data_5``
+   11, ``out_data[6]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_out_data_6``
+   12, ``out_data[7]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_out_data_7``
+   13, ``out_valid``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_out_valid``
+   14, ``out_clk``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_out_clk``
+   15, ``out_ready``, in, ``sg13g2_IOPadIn``, ``u_pad_out_ready``
+   16, ``out_error``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_out_error``
+   17, ``IOVSS``, supply, ``sg13g2_IOPadIOVss``, ``u_pad_iovss_n0``
+   18, ``IOVDD``, supply, ``sg13g2_IOPadIOVdd``, ``u_pad_iovdd_n0``
+
+
+South side
+----------
+
+.. csv-table::
+   :header: Position, Pad, Direction, Pad cell, Instance
+   :widths: 10 22 18 28 22
+
+   1, ``IOVDD``, supply, ``sg13g2_IOPadIOVdd``, ``u_pad_iovdd_s0``
+   2, ``IOVSS``, supply, ``sg13g2_IOPadIOVss``, ``u_pad_iovss_s0``
+   3, ``ring_clk``, in, ``sg13g2_IOPadIn``, ``u_pad_ring_clk``
+   4, ``ring_rst_n``, in, ``sg13g2_IOPadIn``, ``u_pad_ring_rst_n``
+   5, ``ring_din``, in, ``sg13g2_IOPadIn``, ``u_pad_ring_din``
+   6, ``ring_dout``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_ring_dout``
+   7, ``VDD``, supply, ``sg13g2_IOPadVdd``, ``u_pad_vdd_s1``
+   8, ``VSS``, supply, ``sg13g2_IOPadVss``, ``u_pad_vss_s1``
+   9, ``tck``, in, ``sg13g2_IOPadIn``, ``u_pad_tck``
+   10, ``tms``, in, ``sg13g2_IOPadIn``, ``u_pad_tms``
+   11, ``tdi``, in, ``sg13g2_IOPadIn``, ``u_pad_tdi``
+   12, ``tdo``, out (three-state), ``sg13g2_IOPadTriOut16mA``, ``u_pad_tdo``
+   13, ``trst_n``, in, ``sg13g2_IOPadIn``, ``u_pad_trst_n``
+   14, ``VDD``, supply, ``sg13g2_IOPadVdd``, ``u_pad_vdd_w0``
+   15, ``VSS``, supply, ``sg13g2_IOPadVss``, ``u_pad_vss_w0``
+   16, ``IOVDD``, supply, ``sg13g2_IOPadIOVdd``, ``u_pad_iovdd_s1``
+   17, ``IOVSS``, supply, ``sg13g2_IOPadIOVss``, ``u_pad_iovss_s1``
+
+
+North side
+----------
+
+.. csv-table::
+   :header: Position, Pad, Direction, Pad cell, Instance
+   :widths: 10 22 18 28 22
+
+   1, ``IOVDD``, supply, ``sg13g2_IOPadIOVdd``, ``u_pad_iovdd_w0``
+   2, ``scan_in[0]``, in, ``sg13g2_IOPadIn``, ``u_pad_scan_in_0``
+   3, ``scan_in[1]``, in, ``sg13g2_IOPadIn``, ``u_pad_scan_in_1``
+   4, ``scan_in[2]``, in, ``sg13g2_IOPadIn``, ``u_pad_scan_in_2``
+   5, ``scan_in[3]``, in, ``sg13g2_IOPadIn``, ``u_pad_scan_in_3``
+   6, ``VDD``, supply, ``sg13g2_IOPadVdd``, ``u_pad_vdd_w1``
+   7, ``scan_in[4]``, in, ``sg13g2_IOPadIn``, ``u_pad_scan_in_4``
+   8, ``scan_in[5]``, in, ``sg13g2_IOPadIn``, ``u_pad_scan_in_5``
+   9, ``scan_in[6]``, in, ``sg13g2_IOPadIn``, ``u_pad_scan_in_6``
+   10, ``scan_in[7]``, in, ``sg13g2_IOPadIn``, ``u_pad_scan_in_7``
+   11, ``test_mode``, in, ``sg13g2_IOPadIn``, ``u_pad_test_mode``
+   12, ``scan_en``, in, ``sg13g2_IOPadIn``, ``u_pad_scan_en``
+   13, ``scan_out[0]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_scan_out_0``
+   14, ``scan_out[1]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_scan_out_1``
+   15, ``scan_out[2]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_scan_out_2``
+   16, ``scan_out[3]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_scan_out_3``
+   17, ``VSS``, supply, ``sg13g2_IOPadVss``, ``u_pad_vss_w1``
+   18, ``scan_out[4]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_scan_out_4``
+   19, ``scan_out[5]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_scan_out_5``
+   20, ``scan_out[6]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_scan_out_6``
+   21, ``scan_out[7]``, out, ``sg13g2_IOPadOut16mA``, ``u_pad_scan_out_7``
+   22, ``IOVSS``, supply, ``sg13g2_IOPadIOVss``, ``u_pad_iovss_w0``
 
 Supplies
 ========
 
 The core runs from VDD at 1.2 V and the I/O cells from IOVDD at 3.3 V, each with its own
-ground. The six VDD and six VSS pads feed the core ring, at least one of each on every
-side. The core ring and the pad connections are sized for the
-all-macro MBIST current, as the document "Inesite-DST specification", section Power
-grid, derives. The chip's 2% IR budget covers only the drop inside the chip.
+ground (VSS and IOVSS). Six VDD and six VSS pads feed the core ring, and six IOVDD and
+six IOVSS pads feed the I/O cells. Every side has at least one pad of each kind. The core
+ring and the pad connections are sized for the all-macro MBIST current, as the document
+"Inesite-DST specification", section Power grid, derives. The 2% IR budget belongs to the
+chip alone and covers no drop in the package or on the board.
 
 
-Board and receiver
-==================
+Board loads and drivers
+=======================
 
-The board drives the inputs from a source as strong as ``sg13g2_buf_4`` and loads each
-output with up to 10 pF, as the timing assumes. ``clk`` comes from the recorder's audio
-clock at 36 times the DSD bit rate. ``ring_clk`` and ``tck`` come from the host and the
-tester and may stop between accesses. ``test_mode`` is tied low. The receiver of the
-output stream clocks ``out_data``, ``out_valid`` and ``out_error`` on the rising edge of
-``out_clk``, and it must take up to two bytes after it lowers ``out_ready``.
+Timing and sign-off assume the board below, and the loads are upper limits for the
+board. The input driver is set on every input, the clocks included.
 
-At power-up, ``rst_n``, ``ring_rst_n`` and ``trst_n`` are held low until the supplies
-and clocks are stable, in any order. On a board without a JTAG host, ``trst_n`` is
-pulled low so that the TAP stays in Test-Logic-Reset. The encoder stays disabled until
-the host enables it over the register ring.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Driver or load
+   * - every input
+     - driven as by ``sg13g2_buf_4``
+   * - ``tdo``
+     - 9.5 pF
+   * - every other output
+     - 10 pF
+
+The 9.5 pF on ``tdo`` is a requirement on the test board. ``tdo`` leaves through
+``sg13g2_IOPadTriOut16mA``, and every three-state pad of the kit is characterized to
+10 pF in all, its own 0.25 pF included. With 10 pF on the line the pad of ``tdo`` would
+see 10.25 pF, beyond its tables. The test board must therefore keep the ``tdo`` line, the
+tester's input included, at 9.5 pF.
+
+The Liberty of the output pads gives their ``pad`` pins a ``max_capacitance`` of 2.1 pF,
+far below the board load, so sign-off holds those pins to the range of their delay tables
+instead.
+
+``clk`` comes from the recorder's audio clock at 36 times the DSD bit rate. ``ring_clk``
+and ``tck`` come from the host and the tester and may stop between accesses.
+``test_mode`` is tied low on the board.
+
+
+Output port at the receiver
+===========================
+
+``out_clk`` is ``clk`` divided by four (25.4016 MHz, 39.3676 ns) and leaves through the
+same pad cell as the data into the same load. It is high in phases 0 and 1 of the port's
+2-bit phase counter and low in phases 2 and 3, and it rises at the start of phase 0.
+``out_data``, ``out_valid`` and ``out_error`` are launched at the start of phase 1, one
+``clk`` period after ``out_clk`` rises, and are held for four ``clk`` periods.
+
+The receiver strobes them on the next rising edge of ``out_clk``, three ``clk`` periods
+after their launch. Timing holds them stable at the chip's pins from 17.7 ns before that
+edge of ``out_clk`` at its pin (output delay 17.7 ns) until the edge itself (0 ns), so
+the receiver may need up to 17.7 ns of setup and no hold time, both at the chip's pins.
+The derivation of these margins is given in the document "Inesite-DST specification",
+section Timing budgets, and the flow control with ``out_ready`` in the document
+"Interface", section Output stream.
+
+During a core reset ``out_clk`` is held high and the data outputs low.
+
+
+Resets
+======
+
+Each clock domain has its own reset, and the three resets can be asserted and released
+in any order. At power-up, ``rst_n``, ``ring_rst_n`` and ``trst_n`` are held low until the
+supplies and ``clk`` and ``ring_clk`` are stable. Each reset then stays low for at least
+its minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - After the release
+   * - ``rst_n``
+     - core, ``clk``
+     - 100 ns (ten ``clk`` periods)
+     - The register file acts on a request from the first ``clk`` cycle after two ``clk``
+       edges.
+   * - ``ring_rst_n``
+     - register ring, ``ring_clk``
+     - 240 ns (three ``ring_clk`` periods, at least two rising edges)
+     - A start bit is recognized from the third rising ``ring_clk`` edge.
+   * - ``trst_n``
+     - TAP, ``tck``
+     - 10 ns
+     - The TAP acts on the first rising ``tck`` edge.
+
+``trst_n`` is released without a synchronizer, so ``tms`` is held high, or ``tck``
+stopped, while it rises. On a board without a JTAG host, ``trst_n`` is pulled low so that
+the TAP stays in Test-Logic-Reset and ``tdo`` stays at high impedance. After a core reset
+the encoder is disabled until the host writes CONTROL.enable over the register ring. The
+effect of each reset inside the chip is given in the document "Inesite-DST
+specification", section Resets, and at each port in the document "Interface", section
+Resets at the ports.
+
+In ``shift`` and ``capture`` the tester holds all three resets high. With ``test_mode``
+high the reset synchronizers are bypassed, and ``rst_n`` and ``ring_rst_n`` reach the
+flops straight from their pins.
+
+
+Scan
+====
+
+The chip has eight scan chains, stitched by placement after the flops were replaced with
+scan flops. A lockup latch (``sg13g2_dllrq_1``) stands at each change of clock domain
+along a chain. Each chain reaches its ``scan_out`` pad through an AND gate with
+``test_mode``, so the pad stays low outside test mode. The first stages of the
+synchronizers and the two falling-edge flops that launch ``tdo`` and its enable are in no
+chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 12 42
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Resets
+     - Clocks
+   * - ``shift``
+     - 1
+     - 1
+     - held high
+     - ``clk``, ``ring_clk`` and ``tck`` at 40 ns (25 MHz), rising together
+   * - ``capture``
+     - 1
+     - 0
+     - held high
+     - ``clk`` 9.8419 ns, ``ring_clk`` 80 ns, ``tck`` 50 ns
+
+The tester changes ``test_mode`` and ``scan_en`` only while the clocks are stopped. In
+``shift`` it drives ``scan_in`` no later than 16 ns after the rising clock edge at the
+pins and strobes ``scan_out`` from 16 ns before the next rising edge up to that edge. The
+three clocks must rise together, because the lockup latches are timed with their edges
+aligned. The functional outputs, ``out_clk`` among them, are not timed in ``shift`` and
+are masked, and the functional inputs are held still.
+
+A full load takes as many shift cycles as the longest chain has flops. The chains of the
+last full pass are below. Their lengths and the place of the lockup latches follow the
+placement, and the chain and pin map of each build gives them, with the flops and lockup
+latches in shift order, their clocks and edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 14 44
+
+   * - Chain
+     - Input
+     - Output
+     - Flops
+     - Clock domains in shift order
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1,655
+     - ``clk`` (744), ``ring_clk`` (95), ``tck`` (71), ``clk`` (745), with three lockup
+       latches
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1,655
+     - ``clk``
+   * - 2 to 7
+     - ``scan_in[2]`` to ``scan_in[7]``
+     - ``scan_out[2]`` to ``scan_out[7]``
+     - 1,654 each
+     - ``clk``
+
+
+Test access port
+================
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register that captures
+0b0101. Instructions and data registers shift least significant bit first. There is no
+boundary scan, because the tester contacts every pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 12 50
+
+   * - Instruction
+     - Code
+     - DR bits
+     - Data register
+   * - IDCODE
+     - 0b0001
+     - 32
+     - 0x1D570001, selected in Test-Logic-Reset
+   * - BYPASS
+     - 0b1111 and every unused code
+     - 1
+     - captures 0
+   * - MBIST_CTRL
+     - 0b1000
+     - 1
+     - captures 0. Update-DR with 1 requests an MBIST start.
+   * - MBIST_STATUS
+     - 0b1001
+     - 16
+     - MBIST status, below
+
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck`` and may arrive up to 25 ns
+after it. ``tdo`` is launched on the falling edge of ``tck`` and driven only in Shift-DR
+and Shift-IR. Its output delay is 25 ns against that falling edge, and it is bounded to
+15 ns from the falling edge of ``tck`` at its pad to ``tdo`` at its pad. The tester
+strobes ``tdo`` on the next rising edge of ``tck``. With ``tck`` at 50 ns and 50% duty,
+``tdo`` is valid 10 ns before that edge. These figures hold for the 9.5 pF on the ``tdo``
+line.
+
+MBIST
+-----
+
+MBIST runs March C- on all ten macros at once through their BIST ports, with
+``test_mode`` and ``scan_en`` low and ``clk`` at its functional period. A run takes
+2 x 10 x 1,024 = 20,480 ``clk`` cycles and a few guard cycles, under 21,000 cycles
+(about 0.21 ms), against the requirement of 50,000. ``tck`` only starts the run and reads
+its status.
+
+A start is accepted only while the encoder is disabled, the sequencer is idle and the
+FIFO and the output port are empty, which is the state after a core reset. ``rst_n`` must
+be high, because a start requested during a core reset is lost. From Run-Test/Idle the
+tester:
+
+#. loads MBIST_CTRL (0b1000) into the instruction register,
+#. shifts a 1 into the data register and passes Update-DR, which requests the start,
+#. loads MBIST_STATUS (0b1001), and
+#. repeats Capture-DR and Shift-DR of the 16-bit status until done is set, then reads
+   fail and the fail map.
+
+The status bits pass two-flop synchronizers on ``tck``, so a Capture-DR at least two
+``tck`` cycles after a change sees it. A run without a fault ends with MBIST_STATUS at
+0x0001. If start_refused is set instead of running, the encoder was enabled or still held
+data. After MBIST the encoder starts again only through a new enable, and the memory
+contents are not kept.
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Content
+   * - [0]
+     - done, set at the end of a run and held until the next accepted start
+   * - [1]
+     - fail, set if any macro failed, held like done
+   * - [2]
+     - running
+   * - [3]
+     - start_refused, set by a refused start and cleared by the next accepted start
+   * - [13:4]
+     - fail map, one bit per macro (below), held like done
+   * - [15:14]
+     - 0
+
+.. list-table:: Fail map
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Bit
+     - Instance
+     - Macro
+   * - [4] to [9]
+     - ``u_ring0`` to ``u_ring5``
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+   * - [10]
+     - ``u_acf_ram``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   * - [11]
+     - ``u_coef_ram``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   * - [12]
+     - ``u_table_ram``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - [13]
+     - ``u_fifo_ram``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+
+A two-port macro is tested on port A and then on port B, and its bit covers both. A core
+reset aborts a running MBIST and clears its status.
+
+
+Process-monitor keep-out
+========================
+
+A 250 x 250 um square at the core's north-east corner is kept for the test group's
+ring-oscillator process monitor. It stands where the monitor stood on earlier parts, so
+wafer-sort correlation carries over. The chain and pin map gives its die coordinates. In
+the square die it runs from (2644.40, 2645.48) to (2894.40, 2895.48) um.
+
+Below TopMetal1 the square holds nothing of this block. It has no rows, cells, wires or
+vias up to TopVia1, and the fill step leaves it out of the Activ, GatPoly and Metal1 to
+Metal5 fill. The monitor can therefore be merged there on every layer below TopMetal1.
+The core grid's TopMetal1 and TopMetal2 straps cross the square, so the monitor must not
+use either layer there. No fill of any layer is placed in it.
+
+The delivered GDS carries no no-fill markers over the square, and the check of the
+filled GDS notes their absence. A fill run after the merge must keep the square clear
+by its own means.
 
 
 Chain and pin map
 =================
 
-The chain and pin map (``dst_chip_scan_map.json``) is written from the final database by
-``scripts/scan_map.tcl`` with the hand-off views. In the RTL ``scan_out[7:0]`` is driven
-low, and in the layout each chain reaches its pad through a gate that keeps it low while
-``test_mode`` is low. The map gives:
+The chain and pin map (``dst_chip_scan_map.json``) is written from the final database
+with the hand-off views. In the RTL ``scan_out[7:0]`` is driven low, and the chains are
+stitched by the flow after placement, so the map is the reference for the test program.
+It gives:
 
-* for each of the eight chains, its ``scan_in`` and ``scan_out`` pins, its length, and
-  its flops and lockup latches in shift order with their clocks and edges,
-* for each pad, its port, pad cell, side and bond-pad centre in die coordinates, and
-* the die coordinates of the keep-out that holds the process monitor.
-
-The two falling-edge flops that launch ``tdo`` and its enable are not in any chain.
-
-Shift runs with ``test_mode`` and ``scan_en`` high and all three clocks at 40 ns from the
-tester. The memories are tested through the TAP with the instruction sequence given in
-the document "Interface", section Test access port.
+* for each of the eight chains, its ``scan_in`` and ``scan_out`` ports and pads, its
+  length, and its flops and lockup latches in shift order with their clocks and edges,
+* for each of the 72 pads, its instance, pad cell and side, and for each signal pad its
+  port and bond-pad centre in die coordinates, and
+* the die coordinates of the process-monitor keep-out.
 
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database. None of them is kept in the
-repository.
-
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 16 34 16 34
 
    * - View
-     - Content
-   * - GDS
-     - the full chip with pad ring, seal ring and metal and active fill, with no fill
-       inside the keep-out
-   * - LEF
-     - the die outline with its bond pads, for package design
+     - File in build/dst_chip/views
+     - Target
+     - Checks passed
+   * - GDS with seal ring and fill
+     - ``dst_chip.gds``
+     - ``views-gds``
+     - keep-out check of the GDS; DRC and LVS not yet run on this layout
+   * - LEF abstract
+     - ``dst_chip.lef``
+     - ``views-abstract``
+     - read back in OpenROAD
    * - Liberty
-     - the chip's port timing at the slow and fast corners
+     - ``dst_chip_slow.lib``, ``dst_chip_typ.lib``, ``dst_chip_fast.lib``
+     - ``views-abstract``
+     - read back in OpenROAD
    * - Verilog netlist
-     - the final netlist with pads, scan chains, lockup latches and hold buffers, for
-       simulation
-   * - LVS netlist
-     - the netlist that LVS compares with the GDS
-   * - SPEF
-     - parasitics extracted from the final layout with the kit's nominal extraction
-       rules
-   * - SDC
-     - the flow's final constraints; the constraints of each mode (``func``, ``shift``,
-       ``capture`` and ``mbist``) are the files in sdc/
-   * - chain and pin map
-     - ``dst_chip_scan_map.json``, as above
+     - ``dst_chip.v``
+     - ``views-netlist``
+     - none yet on this layout
+   * - LVS netlist (SPICE)
+     - ``dst_chip_lvs.cdl``
+     - ``views-lvs``
+     - instance count against the final database
+   * - SPEF at maximum, nominal and minimum RC
+     - ``dst_chip_max.spef``, ``dst_chip_nom.spef``, ``dst_chip_min.spef``
+     - ``views-spef``
+     - read in STA against the netlist
+   * - SDC of each mode
+     - ``dst_chip_func.sdc``, ``dst_chip_shift.sdc``, ``dst_chip_capture.sdc``,
+       ``dst_chip_mbist.sdc``
+     - ``views-sdc``
+     - read against the netlist at three corners
+   * - Chain and pin map
+     - ``dst_chip_scan_map.json``, ``dst_chip_chains.csv``, ``dst_chip_pins.csv``,
+       ``dst_chip_scan_map.txt``
+     - ``views-map``
+     - the map's own chain and pad checks
+
+``make views`` builds them all. The checks above were run on the views of an earlier
+build of the same scripts; the release run will give the checks of the final views.
 
 
-What the test group receives
-============================
+Sign-off state
+==============
 
-The test group receives the GDS with seal ring and fill, the LVS netlist, and the chain
-and pin map. The keep-out at the core's north-east corner is left empty of cells, wires
-below TopMetal1 and fill, for the group's ring-oscillator process monitor. The monitor
-stands where it stood on earlier parts, so wafer-sort correlation carries over. There
-is no boundary scan, because the tester contacts every pad.
+There is one sign-off level, ``dst_chip``. ``signoff run`` covers the four modes at the
+slow, typical and fast corners, and the project's own checks cover scan shift through
+every chain of the final netlist, the four-state reset check, utilization, chain
+balance, scan wirelength, hold-buffer area, the keep-out, pin sides and the IR drop in
+each mode.
+
+The chip is not signed off and has no release run yet. The last complete ``make
+signoff`` was made on the earlier, not quite square outline and ended SIGNOFF OPEN. The
+current layout has been built to its views but not yet judged by ``signoff run``. The
+README of the repository gives each figure with the run that made it.
+
+These parts are not checked:
+
+* No ATPG patterns and no fault coverage are produced, and ``capture`` is timed but no
+  capture pattern is simulated.
+* The kit's extra DRC rules are left out of sign-off.
+* The IR script models the pads as sources at the grid landings beside them, not the pad
+  ring's own bus, and uses placement parasitics at the typical corner.

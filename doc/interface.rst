@@ -181,9 +181,11 @@ North side
      - chain clock, rising
      - 16 ns in ``shift``
 
-The board drives the inputs with the strength of ``sg13g2_buf_4`` and loads each
-output with 10 pF. The supply pads and the pad order are given in the document
-"Integration notes", section Pad ring.
+The board drives every input with the strength of ``sg13g2_buf_4`` and loads every
+output except ``tdo`` with 10 pF. The test board must keep the ``tdo`` line at 9.5 pF,
+because ``tdo`` leaves through a three-state pad and every three-state pad of the kit is
+characterized to 10 pF in all, its own 0.25 pF included. The supply pads and the pad
+order are given in the document "Integration notes", section Pad ring.
 
 
 DSD input

@@ -824,6 +824,53 @@ the conditions under which a start is accepted are given in the document "Interf
 section Test access port. There is no boundary scan, because the tester contacts every
 pad.
 
+A fault testbench shows that MBIST finds a fault and names its macro. It is the chip
+testbench with a fault module bound into the kit's behavioural model of every macro.
+When placed, a fault replaces the data output of one macro port with what a faulty array
+would read. The macro is chosen by its wrapper instance name, which the flattened
+netlists keep, and each fault must land on exactly one port or the run fails. A shortened
+run polls ``MBIST_STATUS`` until fail is set, checks it and ends with a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Fault
+     - Run
+     - ``MBIST_STATUS``
+   * - ``u_ring2``
+     - port A bit 37 stuck at 1
+     - shortened
+     - 0x0046
+   * - ``u_acf_ram``
+     - bit 44 stuck at 0
+     - shortened
+     - 0x0406
+   * - ``u_acf_ram``
+     - a rising write of bit 29 of word 3 sets bit 29 of word 40
+     - shortened
+     - 0x0406
+   * - ``u_fifo_ram``
+     - port A bit 20 stuck at 1
+     - shortened
+     - 0x2006
+   * - ``u_fifo_ram``
+     - port A, words 12 and 44 share one word
+     - shortened
+     - 0x2006
+   * - ``u_table_ram``
+     - port B bit 3 stuck at 0, and ``u_ring0`` bit 58 stuck at 1 during the port B pass
+     - complete
+     - 0x1003
+   * - none
+     -
+     - complete
+     - 0x0001
+
+The ``u_ring0`` fault shows that the single-port macros sit out the port B pass. The
+fault-free run follows the failed one, so its start is also shown to clear fail and the
+fail map.
+
 
 Sign-off
 ========

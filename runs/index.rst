@@ -79,3 +79,13 @@ removes.
      - 0 router violations; density misses (see record)
      - 62,254 (outline count)
      - 1.683
+   * - :doc:`square_die`
+     - 971eaee
+     - views; sign-off electrical and routing only
+     - +0.662 (ECO stage)
+     - 0.00
+     - +0.032 (ECO stage)
+     - 0
+     - not run
+     - 62,254
+     - 1.684

@@ -9,9 +9,11 @@ channels into one Direct Stream Transfer frame (ISO/IEC 14496-3, lossless coding
 oversampled audio). Frames leave on an 8-bit port with a forwarded clock at a
 quarter of the 101.6064 MHz core clock. The chip is one flat level, `dst_chip`, with
 ten SRAM macros in a 72-pad ring, built to a GDS with seal ring and fill. The design
-is not signed off: the last full run of `make signoff`, from a clean checkout, ended
-SIGNOFF OPEN, with every failure on the pending list (signoff/pending) and every one
-of the project's own checks passing.
+is not signed off. The last full run of `make signoff`, from a clean checkout of
+942128a, ended SIGNOFF OPEN. The current commit changes the outline to a square die,
+the repair and ECO judgement, the fill and the hand-off views. Its layout has been
+built from an empty build folder to the views (run "Square die", runs/square_die.rst),
+and `signoff run` has judged only its electrical and routing groups so far.
 
 ![layout](runs/clean_pass_small.png)
 
@@ -20,38 +22,42 @@ the macros, pads and seal ring).
 
 ## Targets and results
 
-All figures come from one `make signoff` at eight threads on a clean checkout of
-commit 942128a (runs/clean_pass.rst). Later commits change records, documents, the
-project's own checks and their bad inputs only; the flow, RTL, testbench and sign-off
-configuration are those of 942128a, and signoff/pending carries this run's figures. "signoff" means `signoff run signoff/dst_chip.toml`;
-the other checks are the project's own, run by the same `make signoff`.
+Figures marked (S) come from run "Square die" (runs/square_die.rst): the flow of commit
+971eaee built from an empty build folder in the working checkout at eight threads, in
+stages (`make route`, `make finish`, `make views`), then `signoff run --only
+electrical,goals,routing`. All other figures come from the full pass of `make signoff`
+on a clean checkout of 942128a (runs/clean_pass.rst), on the earlier 3249.60 x 3258.36 um
+outline, and have not yet been repeated on the square die. "signoff" means `signoff run
+signoff/dst_chip.toml`; the other checks are the project's own.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.580 ns, hold +0.022 ns (worst over modes and corners) | signoff slack |
+| core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.580 ns, hold +0.022 ns (worst over modes and corners); (S) the ECO stage's own figures at sign-off's RC scaling: setup +0.662 ns slow, hold +0.032 ns fast | signoff slack; (S) flow figures |
 | frame processing (`frame_cycles`) | under 1,000,000 cycles | 758,881 | bench, workload |
 | MBIST March C- on ten macros (`mbist_cycles`) | under 50,000 cycles | 20,521, and passing on the final netlist | bench, mbist; signoff gatesim |
 | bench and coverage | 90% of lines and branches | 98.6% of lines, 96.4% of branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
 | final netlist against synthesis and against the RTL | proved | equal, scan compared with `scan_en` low | signoff equiv, rtl |
-| core utilization, fixed at RTL freeze | 54% | 54.07% at the floorplan | check-final |
-| cells | about 32,000 (ceiling 64,000) | 62,254 at RTL freeze, `MAX_ORDER` 80 (above plan, see runs/max_order_80.rst) | scripts/outline.py |
+| core utilization, fixed at RTL freeze | 54% | (S) 54.07% at the floorplan | check-floorplan |
+| die area and square die | 10.55 to 10.62 mm2, sides within 0.01 um | (S) 3258.36 x 3258.36 um, 10.617 mm2 (from scripts/outline.py; signoff's size figures not yet run on it) | scripts/outline.py |
+| cells | about 52,000 logic cells at `MAX_ORDER` 80 (first estimate 32,000; ceiling 64,000) | 62,254 at RTL freeze, `MAX_ORDER` 80, counted by scripts/outline.py without synthesis buffers; sign-off's `logic_cells` not yet recorded on this commit | scripts/outline.py |
 | keep-out 250 x 250 um, nothing below TopMetal1 | clear | clear in the database and in the filled GDS | check-final, check-keepout-gds |
 | eight scan chains within one flop | 1 flop | 1,654 to 1,655 flops, shift simulation passes through every chain | check-scan |
 | scan-data wirelength | under 8% | 7.00% | check-routed |
-| hold buffers | under 8% of cell area | 4.89% | check-routed |
-| static IR drop per rail at 1.25 times each mode | 2% | 1.65% (functional peak), 1.61% (MBIST), 0.75% (shift), worst rail VDD | check-ir |
-| signals on Metal1 to Metal5 | Metal5 | no signal wire above Metal5; the 48 signal ports are bond pads on TopMetal2 (open, limit misstated) | signoff routing |
-| slew, capacitance, fanout | Liberty and SDC limits | fanout met; at the slow corner 2 pins over the slew limit and 11 nets over 300 fF; `tdo`'s pad at 10.25 pF against its 10 pF tables (open) | signoff electrical |
-| DRC and LVS | clean | LVS clean; DRC clean but for the metal density of Metal2 to Metal4 in the central logic (open) | signoff drc, lvs |
+| hold buffers | under 8% of cell area | 4.89%; (S) 4.86% in the ECO stage's figures | check-routed |
+| static IR drop per rail at 1.25 times each mode | 2% | with sources at the supply pads' core-side pins and extracted parasitics, on the clean-pass database: VDD 2.300% (functional peak), 2.306% (MBIST), 0.962% (shift), VSS 0.92% at most (open); not yet run on the square die | check-ir |
+| signal wires on TopMetal1 and TopMetal2 | 0 um each | (S) 0 um and 0 um | signoff routing |
+| slew, capacitance, fanout | Liberty and SDC limits | (S) pass, 37 of 38 items, the 38th being the electrical pending row that now catches nothing (removed) | signoff electrical |
+| DRC and LVS | clean | LVS clean and DRC clean but for metal density on the clean pass; (S) the new fill prints Metal2 43.7% global, every 800 um window of Metal1 to Metal5 between 39.0% and 53.7%; DRC and LVS not yet run on it | signoff drc, lvs |
 | coded frames against an independent decoder | bit-exact | ffmpeg PCM identical on every coded frame | make check-model |
 
 ## RTL freeze
 
 The RTL is frozen at `MAX_ORDER` 80. `scripts/outline.py` counts 62,254 cells in the
 synthesized scan netlist without the synthesis buffers, and from their area and the
-macros' it sizes the die to 3249.60 x 3258.36 um with the core from (359.52, 362.88)
-to (2890.08, 2895.48) um, 54% utilization outside the keep-out. The specification
+macros' it sizes a square die of 3258.36 x 3258.36 um (10.617 mm2) with the core from
+(363.84, 362.88) to (2894.40, 2895.48) um on its site and row grids, 54% utilization
+outside the keep-out (54.07% measured at the floorplan). The specification
 gives the same figures in its section on RTL freeze. An RTL change now needs a reason
 from a report, a review finding or a failing test, named in its commit.
 
@@ -73,31 +79,40 @@ Closed, with the checks that show it:
   (`make check-cases`).
 
 Open (signoff/pending gives each with its figure):
-- electrical: the ECO stage judges limits on the nominal extraction, while sign-off's
-  slow corner takes the capacitance 1.12 times, so 2 pins stay over the slew limit and
-  11 nets over 300 fF at that corner; `tdo`'s pad sees the 10 pF board load plus
-  0.25 pF of its own bond pad against the 10 pF that every three-state pad of the kit is
-  characterized for, which has no fix in the kit;
-- routing top layer: the locked limit counts the chip's ports, which are bond pads on
-  TopMetal2, so a padded chip cannot meet it; this limit misstates the requirement,
-  which is about signal wires;
-- DRC density: metal fill cannot bring Metal2 to Metal4 to the kit's minimum density in
-  the routed logic of the central column;
-- the kit's extra DRC rules were left out of the final run (`extra_rules = false`, as at
-  a release of this size), because one part of them ran over an hour on this die.
+- the square-die layout has not had a full `signoff run` nor the project's own checks
+  (IR, scan shift, reset, routed checks, `make check-cases`); its DRC and LVS in
+  particular are unknown. An earlier version of the new fill, run through sign-off's DRC
+  on the clean-pass GDS, met every density rule but drew off-grid and acute Metal2 and
+  Metal4 fill shapes and 6,583 Metal2 fill shapes over the 5 um width limit; the
+  committed fill removes such shapes, which no DRC run has yet confirmed;
+- IR drop: with the supplies entering at the supply pads' core-side pins and extracted
+  parasitics, VDD drops 2.30% in the functional peak and MBIST against 2%, at a Metal1
+  rail that ends between the last TopMetal1 via stack and a macro edge; the grid needs
+  a connection near each macro edge;
+- the fault bench runs on the RTL only; sign-off's gatesim does not run it, and the
+  project's own netlist run of it is not yet working (the kit's flop models without a
+  clock-to-output delay fail the bench under Verilator);
+- the kit's extra DRC rules were left out of the full pass (`extra_rules = false`),
+  because one part of them ran over an hour on this die.
 
 Known weaknesses, found by analysis and not by a failing check:
-- six mutants survive the bench (13 and 90, the ring RAM wrapper's BIST port select,
-  and 15, the single-port wrapper's request blocking during MBIST, change only macro
-  accesses that a fault-free March run leaves without effect; 22, the coder's bit
-  counter's top bit, needs a frame of 2^19 coded bits, more than a frame can hold;
-  27, the filter's FLUSH2 state in the symbol read, feeds symbols to a coder that is
-  not coding; 112, the table request without reset, adds one table read during reset);
+- four mutants survive the chip bench and its fault bench: 15, the single-port
+  wrapper's request blocking during MBIST, changes the macro enable only while a request
+  is pending, and an MBIST start is accepted only with the encoder idle; 22, the coder's
+  bit counter's top bit, needs a frame of 2^19 coded bits; 27, the filter's FLUSH2 state
+  in the symbol read, feeds symbols to a coder that is not coding; 112, the table request
+  without reset, adds one table read during reset. Mutants 13 and 90, the ring RAM
+  wrapper's BIST port select, are caught only by the fault bench, whose run counts for
+  the mutant bar but not at a release (27 of 30 and 19 of 20 with it, 26 and 18
+  without, in a sign-off run of the bench groups on the clean-pass build);
 - mutant 23 is caught only because the second workload frame's data put a coder stall
   within two symbols of the window that shows it, so a change of pipeline depth or
   output buffering can move it out;
-- the IR script models pads as sources at the grid landings beside them, not the pad
-  ring's own bus, and uses placement parasitics;
+- the IR check takes the supply path outside the core-side pins of the supply pads as
+  ideal (package, bond wires, bond pads and the metal inside each pad cell), models each
+  pad cell's supply pin as one node, uses average power per mode at the typical corner
+  from the nominal extraction, and leaves out dynamic drop, decoupling, the I/O supplies
+  and electromigration;
 - the floorplan check cannot read routed wires in this OpenROAD's Tcl and says which
   checks stand in for it.
 
@@ -123,6 +138,9 @@ and ffmpeg (Debian package) for the model check.
 | `make cases` | regenerates tests/cases from the model |
 
 `build/` may be a link to a folder outside the checkout. Each flow stage is redone
-when the hash of its inputs changes. `make signoff` took 2 hours 39 minutes on a clean checkout
-at eight threads (96 minutes to the GDS and views, the rest in `signoff run` and the
-project's own checks). `make ci` took about 17 minutes on a clean checkout.
+when the hash of its inputs changes. `make signoff` took 2 hours 39 minutes on a clean
+checkout of 942128a at eight threads; it now runs the project's own checks beside
+`signoff run`, on four threads of their own. The square-die flow took about 100 minutes
+from an empty build folder to the views. `make ci` took about 20 minutes on a clean
+checkout of 971eaee. `make views` writes the hand-off views of doc/integration.rst,
+section Hand-off views.
