@@ -3,7 +3,7 @@ Square die
 
 The flow of commit 971eaee, built from an empty build folder in the working checkout at
 eight threads, in stages (``make route``, ``make finish``, ``make views``), followed by
-``signoff run --only electrical,goals,routing``. The full ``signoff run``, the
+``signoff run --only electrical,goals,routing`` and ``--only size`` (``logic_cells`` 51,911). The full ``signoff run``, the
 project's own checks and ``make check-cases`` were not run on this layout.
 
 Changes against the full pass from a clean checkout of 942128a:

@@ -40,7 +40,7 @@ signoff/dst_chip.toml`; the other checks are the project's own.
 | final netlist against synthesis and against the RTL | proved | equal, scan compared with `scan_en` low | signoff equiv, rtl |
 | core utilization, fixed at RTL freeze | 54% | (S) 54.07% at the floorplan | check-floorplan |
 | die area and square die | 10.55 to 10.62 mm2, sides within 0.01 um | (S) 3258.36 x 3258.36 um, 10.617 mm2 (from scripts/outline.py; signoff's size figures not yet run on it) | scripts/outline.py |
-| cells | about 52,000 logic cells at `MAX_ORDER` 80 (first estimate 32,000; ceiling 64,000) | 62,254 at RTL freeze, `MAX_ORDER` 80, counted by scripts/outline.py without synthesis buffers; sign-off's `logic_cells` not yet recorded on this commit | scripts/outline.py |
+| cells | about 52,000 logic cells at `MAX_ORDER` 80 (first estimate 32,000; ceiling 64,000) | (S) `logic_cells` 51,911 (109,300 synthesized cells with buffers); 62,254 counted by scripts/outline.py, which adds the floorplan's tie cells | signoff size |
 | keep-out 250 x 250 um, nothing below TopMetal1 | clear | clear in the database and in the filled GDS | check-final, check-keepout-gds |
 | eight scan chains within one flop | 1 flop | 1,654 to 1,655 flops, shift simulation passes through every chain | check-scan |
 | scan-data wirelength | under 8% | 7.00% | check-routed |
