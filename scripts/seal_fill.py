@@ -30,7 +30,6 @@ FILL_CLEARANCE = 0.42
 FILL_SPACE = 0.42
 FILL_WIDTH_MIN = 1.0
 FILL_WIDTH_MAX = 5.0
-FILL_AREA_MIN = 1.0
 FILL_TRANS_SPACE = 1.0
 GRID = 0.005
 
@@ -135,8 +134,6 @@ def pieces_of(free, vertical, dbu):
     if not large.is_empty():
         cut = opened(large - stripes(frame, vertical, space, pitch), half_min)
         pieces = pieces.with_bbox_max(0, limit) + cut.with_bbox_max(0, limit)
-
-    pieces = pieces.with_area(round(FILL_AREA_MIN / dbu / dbu), None, False)
 
     # the cut corners of the sizing steps can reach past the free space at the corners of
     # obstacles, so every shape must lie within it whole
@@ -255,10 +252,12 @@ def thin(pieces, bins, target, dbu, die):
     """Pieces kept in each bin so that drawn metal and fill reach the target share, spread
     evenly through the bin."""
     bin = round(BIN / dbu)
+    keyed = []
     offered = {}
     for piece in pieces.each():
         center = piece.bbox().center()
         key = ((center.x - die.left) // bin, (center.y - die.bottom) // bin)
+        keyed.append((key, piece))
         offered[key] = offered.get(key, 0) + piece.area()
     share = {}
     for key, area in offered.items():
@@ -267,9 +266,7 @@ def thin(pieces, bins, target, dbu, die):
         share[key] = min(max(wanted / area, 0.0), 1.0)
     kept = db.Region()
     credit = {}
-    for piece in pieces.each():
-        center = piece.bbox().center()
-        key = ((center.x - die.left) // bin, (center.y - die.bottom) // bin)
+    for key, piece in keyed:
         credit[key] = credit.get(key, 0.0) + share[key]
         if credit[key] >= 1.0:
             credit[key] -= 1.0
@@ -371,14 +368,15 @@ def main():
         drawn = shapes(layout, top, number, skip=skip)
         pins = shapes(layout, top, number, 2, skip=skip)
         clearance = round(FILL_CLEARANCE / dbu)
-        avoid = (drawn + pins + shapes(layout, top, number, NO_FILL) + shapes(layout, top, number, SLIT)).sized(clearance)
+        slit = shapes(layout, top, number, SLIT)
+        avoid = (drawn + pins + shapes(layout, top, number, NO_FILL) + slit).sized(clearance)
         avoid += pads.sized(clearance) + blocked + trans.sized(round(FILL_TRANS_SPACE / dbu)) + keepout_clear
         if skip:
             avoid += macros.sized(clearance)
         free = frame - avoid
         pieces = pieces_of(free, direction == "vertical", dbu)
 
-        metal = drawn - shapes(layout, top, number, SLIT)
+        metal = drawn - slit
         bins = density.bins(metal)
         kept = thin(pieces, bins, share, dbu, die)
         cell = layout.create_cell(f"dst_fill_{name}")
@@ -390,12 +388,12 @@ def main():
 
     for name, (number, box_width, box_height, gap, clearance) in TOP_METALS.items():
         drawn = shapes(layout, top, number)
-        if clearance > gap / 2:
-            drawn = drawn.sized(round((clearance - gap / 2) / dbu))
-        avoid = drawn + shapes(layout, top, number, NO_FILL) + shapes(layout, top, number, SLIT) + pads
+        slit = shapes(layout, top, number, SLIT)
+        kept_clear = drawn.sized(round((clearance - gap / 2) / dbu)) if clearance > gap / 2 else drawn
+        avoid = kept_clear + shapes(layout, top, number, NO_FILL) + slit + pads
         avoid += blocked + trans.sized(round(4.9 / dbu)) + keepout_clear
         fill(layout, top, frame - avoid, name, number, box_width, box_height, gap)
-        metal = (shapes(layout, top, number) + shapes(layout, top, number, FILLER)) - shapes(layout, top, number, SLIT)
+        metal = (drawn + shapes(layout, top, number, FILLER)) - slit
         report_line(name, layout, Density(die, dbu, []), metal, started)
 
     # active fill only outside every cell outline, pads and macros included, so the kit's

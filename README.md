@@ -45,7 +45,7 @@ signoff/dst_chip.toml`; the other checks are the project's own.
 | eight scan chains within one flop | 1 flop | 1,654 to 1,655 flops, shift simulation passes through every chain | check-scan |
 | scan-data wirelength | under 8% | 7.00% | check-routed |
 | hold buffers | under 8% of cell area | 4.89%; (S) 4.86% in the ECO stage's figures | check-routed |
-| static IR drop per rail at 1.25 times each mode | 2% | with sources at the supply pads' core-side pins and extracted parasitics, on the clean-pass database: VDD 2.300% (functional peak), 2.306% (MBIST), 0.962% (shift), VSS 0.92% at most (open); not yet run on the square die | check-ir |
+| static IR drop per rail at 1.25 times each mode | 2% | with sources at the supply pads' core-side pins and extracted parasitics, (S) VDD 1.071% (functional peak), 1.160% (MBIST), VSS 0.854% and 0.934%; shift not run on the square die (0.962% on the clean-pass database) | check-ir |
 | signal wires on TopMetal1 and TopMetal2 | 0 um each | (S) 0 um and 0 um | signoff routing |
 | slew, capacitance, fanout | Liberty and SDC limits | (S) pass, 37 of 38 items, the 38th being the electrical pending row that now catches nothing (removed) | signoff electrical |
 | DRC and LVS | clean | LVS clean and DRC clean but for metal density on the clean pass; (S) the new fill prints Metal2 43.7% global, every 800 um window of Metal1 to Metal5 between 39.0% and 53.7%; DRC and LVS not yet run on it | signoff drc, lvs |
@@ -85,10 +85,6 @@ Open (signoff/pending gives each with its figure):
   on the clean-pass GDS, met every density rule but drew off-grid and acute Metal2 and
   Metal4 fill shapes and 6,583 Metal2 fill shapes over the 5 um width limit; the
   committed fill removes such shapes, which no DRC run has yet confirmed;
-- IR drop: with the supplies entering at the supply pads' core-side pins and extracted
-  parasitics, VDD drops 2.30% in the functional peak and MBIST against 2%, at a Metal1
-  rail that ends between the last TopMetal1 via stack and a macro edge; the grid needs
-  a connection near each macro edge;
 - the fault bench runs on the RTL only; sign-off's gatesim does not run it, and the
   project's own netlist run of it is not yet working (the kit's flop models without a
   clock-to-output delay fail the bench under Verilator);
