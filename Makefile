@@ -45,10 +45,12 @@ ci-flow: check-floorplan early
 # in signoff/pending
 OWN_CHECKS = check-final check-routed check-keepout-gds check-ir check-scan check-reset
 OWN_CHECK_CORES = 4
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 
 signoff: views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --out build/signoff/dst_chip > $(DST_BUILD)/signoff.log 2>&1 & pid=$$!; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -j $(NUM_CORES) --out build/signoff/dst_chip > $(DST_BUILD)/signoff.log 2>&1 & pid=$$!; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) NUM_CORES=$(OWN_CHECK_CORES) || status=1; \
 	wait $$pid || status=1; \
 	cat $(DST_BUILD)/signoff.log; \
