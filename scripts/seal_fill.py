@@ -128,12 +128,13 @@ def pieces_of(free, vertical, dbu):
     pieces = (columns + narrow) - stripes(frame, not vertical, space, pitch)
     pieces = opened(pieces, half_min)
 
-    # a stepped channel can still exceed the maximum across, so those are cut both ways
+    # a stepped channel can still exceed the maximum across, so those are cut both ways; the
+    # inverse flag must be given, or the two-argument form reads a size and an inverse flag
     limit = round(FILL_WIDTH_MAX / dbu) + 1
-    large = pieces.with_bbox_max(limit, None)
+    large = pieces.with_bbox_max(limit, None, False)
     if not large.is_empty():
         cut = opened(large - stripes(frame, vertical, space, pitch), half_min)
-        pieces = pieces.with_bbox_max(0, limit) + cut.with_bbox_max(0, limit)
+        pieces = pieces.with_bbox_max(0, limit, False) + cut.with_bbox_max(0, limit, False)
 
     # the cut corners of the sizing steps can reach past the free space at the corners of
     # obstacles, so every shape must lie within it whole
