@@ -43,7 +43,7 @@ ci-flow: check-floorplan early
 # the whole sign-off on the final database, with the project's own checks beside it on
 # four threads of their own; each runs whatever the other's verdict, and each miss stands
 # in signoff/pending
-OWN_CHECKS = check-final check-routed check-keepout-gds check-ir check-scan check-reset
+OWN_CHECKS = check-final check-routed check-keepout-gds check-ir check-scan check-reset check-mbist-faults
 OWN_CHECK_CORES = 4
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
@@ -62,7 +62,7 @@ SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 IR_MODELS = $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach m,$(notdir $(OUTLINE_LEFS:.lef=)),$(SRAM_VERILOG)/$(m).v)
 
-.PHONY: check-final check-routed check-keepout-gds check-ir check-scan check-reset check-cases
+.PHONY: check-final check-routed check-keepout-gds check-ir check-scan check-reset check-mbist-faults check-cases
 
 check-final: finish
 	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_FLOORPLAN_ODB=$(DST_BUILD)/floorplan.odb \
@@ -103,6 +103,10 @@ check-reset: finish
 	cd $(DST_ROOT) && $(PYTHON) scripts/reset_xcheck.py --target rtl --work $(CHECKS)/reset_xcheck_rtl
 	cd $(DST_ROOT) && $(PYTHON) scripts/reset_xcheck.py --target netlist --netlist $(DST_BUILD)/final.v \
 	    --work $(CHECKS)/reset_xcheck_final
+
+# the fault test of the chip testbench on the final netlist, in Verilator
+check-mbist-faults: finish
+	cd $(DST_ROOT) && $(PYTHON) scripts/mbist_faults.py --netlist $(DST_BUILD)/final.v --work $(CHECKS)/mbist_faults
 
 # each own check seen to fail on its bad input
 check-cases: check-scan $(CHECKS)/ir/activity/done finish
@@ -151,6 +155,14 @@ check-cases: check-scan $(CHECKS)/ir/activity/done finish
 	grep -q '^FAIL port tdo: pad u_pad_tms is sg13g2_IOPadIn' $(CHECKS)/cases/pads_swapped.log
 	! DST_ODB=$(DST_BUILD)/final.odb DST_CDL_MASTERS=$(KIT_REF)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
 	    DST_LVS_NETLIST=$(CHECKS)/cases/lvs_no_io.cdl $(OPENROAD) -exit -no_init $(DST_ROOT)/flow/lvs_netlist.tcl
+	sed -f $(DST_ROOT)/tests/cases/mbist_faults_renamed_macro.sed $(DST_BUILD)/final.v > $(CHECKS)/cases/mbist_renamed_macro.v
+	cd $(DST_ROOT) && ! $(PYTHON) scripts/mbist_faults.py --netlist $(CHECKS)/cases/mbist_renamed_macro.v \
+	    --work $(CHECKS)/cases/mbist_renamed_macro > $(CHECKS)/cases/mbist_renamed_macro.log
+	grep -q 'macro ports took the 1 faults placed' $(CHECKS)/cases/mbist_renamed_macro.log
+	sed -f $(DST_ROOT)/tests/cases/mbist_faults_blind_comparator.sed $(DST_BUILD)/final.v > $(CHECKS)/cases/mbist_blind_comparator.v
+	cd $(DST_ROOT) && ! $(PYTHON) scripts/mbist_faults.py --netlist $(CHECKS)/cases/mbist_blind_comparator.v \
+	    --work $(CHECKS)/cases/mbist_blind_comparator > $(CHECKS)/cases/mbist_blind_comparator.log
+	grep -q 'correlation RAM bit 44 stuck at 0: MBIST reports no failure' $(CHECKS)/cases/mbist_blind_comparator.log
 
 clean:
 	rm -rf build/dst_chip build/signoff

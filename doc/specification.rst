@@ -871,6 +871,13 @@ The ``u_ring0`` fault shows that the single-port macros sit out the port B pass.
 fault-free run follows the failed one, so its start is also shown to clear fail and the
 fail map.
 
+Sign-off runs the fault testbench on the RTL. The project's own ``make check-mbist-faults``
+runs it on the final netlist in Verilator, from four register start states. There the
+kit's flop, latch and multiplexer primitives are replaced by models that assign in the
+nonblocking region, because Verilator leaves the delayed reset input of a ``$recrem``
+check undriven, which holds every flop with a reset at its start value, and a flop
+without delay takes its neighbour's new value behind a deeper clock branch.
+
 
 Sign-off
 ========

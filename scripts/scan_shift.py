@@ -8,6 +8,8 @@ import argparse
 import json
 import os
 import re
+import resource
+import signal
 import subprocess
 import sys
 import time
@@ -39,6 +41,14 @@ def kit_paths():
     return paths
 
 
+def untimed(source):
+    """The kit's cell models without specify blocks, the timing checks' delayed inputs named as the inputs."""
+    with open(source) as handle:
+        text = handle.read()
+    text = re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
+    return text.replace("delayed_", "")
+
+
 def prepare_cells(source, target):
     """Write a run-time copy of the kit's cell models that Icarus accepts.
 
@@ -47,11 +57,7 @@ def prepare_cells(source, target):
     themselves. Every flip-flop then gets 0.1 ns from clock to Q, because with zero delay
     a flop behind a deeper clock branch takes its neighbour's new value and bits are lost.
     """
-    with open(source) as handle:
-        text = handle.read()
-    text = re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
-    text = text.replace("delayed_", "")
-    modules = re.split(r"(?=^module )", text, flags=re.M)
+    modules = re.split(r"(?=^module )", untimed(source), flags=re.M)
     flops = 0
     for index, module in enumerate(modules):
         if re.search(r"\bihp_dff", module):
@@ -73,14 +79,18 @@ def prepare_io(source, target):
         handle.write(text)
 
 
-def kit_models(work, masters, pins):
-    """Model files for the kit cells, pads and SRAMs that the design instantiates."""
+def kit_models(work, masters, pins, cells=None):
+    """Model files for the kit cells, pads and SRAMs that the design instantiates.
+
+    cells, if given, replaces the cell and primitive models of the Icarus benches.
+    """
     kit = kit_paths()
-    cells = os.path.join(work, "sg13g2_stdcell_sim.v")
+    if cells is None:
+        cells = [os.path.join(work, "sg13g2_stdcell_sim.v"), kit["udp"]]
+        prepare_cells(kit["cells"], cells[0])
     io = os.path.join(work, "sg13g2_io_sim.v")
-    prepare_cells(kit["cells"], cells)
     prepare_io(kit["io"], io)
-    models = [cells, kit["udp"], io]
+    models = cells + [io]
     with open(kit["cells"]) as handle:
         defined = set(re.findall(r"^module\s+(\w+)", handle.read(), re.M))
     with open(kit["io"]) as handle:
@@ -133,31 +143,43 @@ def read_netlist(path):
     return instances, pins
 
 
+def run(command, log, timeout, what, cwd=None, stack=None):
+    """Runs one tool under a time limit; returns its exit code and output, which go to log too."""
+    def limits():
+        if stack:
+            hard = resource.getrlimit(resource.RLIMIT_STACK)[1]
+            soft = stack if hard == resource.RLIM_INFINITY else min(stack, hard)
+            resource.setrlimit(resource.RLIMIT_STACK, (soft, hard))
+        resource.setrlimit(resource.RLIMIT_CORE, (0, 0))
+
+    # a session of its own, so that a time-out also stops the compilers under make
+    try:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True, cwd=cwd,
+                                   preexec_fn=limits, start_new_session=True)
+    except FileNotFoundError:
+        fail(f"{command[0]} not found")
+    try:
+        stdout, stderr = process.communicate(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        fail(f"{what} took over {timeout} s")
+    text = stdout + stderr
+    with open(log, "w") as handle:
+        handle.write(text)
+    return process.returncode, text
+
+
 def icarus(work, name, compile_command, run_command, timeout):
     """Compiles and runs one Icarus bench; returns the return code, the log and both end times."""
-    try:
-        result = subprocess.run(compile_command, capture_output=True, text=True, timeout=timeout)
-    except FileNotFoundError:
-        fail("iverilog not found")
-    except subprocess.TimeoutExpired:
-        fail(f"compilation took over {timeout} s")
-    with open(os.path.join(work, "compile.log"), "w") as handle:
-        handle.write(result.stdout + result.stderr)
-    if result.returncode != 0:
-        print((result.stdout + result.stderr)[-3000:])
-        fail(f"iverilog exit {result.returncode}, log in {work}/compile.log")
+    returncode, text = run(compile_command, os.path.join(work, "compile.log"), timeout, "compilation")
+    if returncode != 0:
+        print(text[-3000:])
+        fail(f"iverilog exit {returncode}, log in {work}/compile.log")
     compiled = time.time()
 
-    try:
-        result = subprocess.run(run_command, capture_output=True, text=True, timeout=timeout)
-    except FileNotFoundError:
-        fail("vvp not found")
-    except subprocess.TimeoutExpired:
-        fail(f"simulation took over {timeout} s")
-    log = result.stdout + result.stderr
-    with open(os.path.join(work, f"{name}.log"), "w") as handle:
-        handle.write(log)
-    return result.returncode, log, compiled, time.time()
+    returncode, log = run(run_command, os.path.join(work, f"{name}.log"), timeout, "simulation")
+    return returncode, log, compiled, time.time()
 
 
 def pattern(chain, count):

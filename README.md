@@ -85,9 +85,6 @@ Open (signoff/pending gives each with its figure):
   on the clean-pass GDS, met every density rule but drew off-grid and acute Metal2 and
   Metal4 fill shapes and 6,583 Metal2 fill shapes over the 5 um width limit; the
   committed fill removes such shapes, which no DRC run has yet confirmed;
-- the fault bench runs on the RTL only; sign-off's gatesim does not run it, and the
-  project's own netlist run of it is not yet working (the kit's flop models without a
-  clock-to-output delay fail the bench under Verilator);
 - the kit's extra DRC rules were left out of the full pass (`extra_rules = false`),
   because one part of them ran over an hour on this die.
 
