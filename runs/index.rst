@@ -86,6 +86,6 @@ removes.
      - 0.00
      - +0.032 (ECO stage)
      - 0
-     - not run
+     - fill over 5 um on Metal2 to Metal5, then clean after 2aa7b25
      - 62,254
      - 1.684

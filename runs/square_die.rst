@@ -76,3 +76,47 @@ Not run: sign-off's timing, DRC, LVS, IR, bench and netlist groups on this layou
 the project's IR, scan, reset and routed checks. A DRC run of an earlier version of the
 fill on the clean-pass GDS met every density rule and failed on off-grid, acute and
 over-wide Metal2 and Metal4 fill shapes, which the committed version drops.
+
+
+Later runs on this layout
+-------------------------
+
+``make check-ir`` (its three scripts run by hand on the square-die database, the
+activity tables copied from the clean-pass build, since the RTL and testbench are the
+same) passed in the functional peak and MBIST:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - VDD
+     - VSS
+   * - functional peak, 84.54 mW at 1.25 times
+     - 1.071%
+     - 0.854%
+   * - MBIST, 127.60 mW at 1.25 times
+     - 1.160%
+     - 0.934%
+
+The VDD dead end of the clean-pass layout is gone, since the square core moved every
+macro and rail end. The shift mode was not run here.
+
+``signoff run --only drc`` on this GDS failed on the fill alone::
+
+    FAIL  drc          3 of 7 items passed, 2716 s
+      fail rule/M2Fil.a2: 8801 of '5.18. M2Fil.a2 : Max. Metal2:filler width is 5.0 um'
+      fail rule/M3Fil.a2: 2441 ...
+      fail rule/M4Fil.a2: 391 ...
+      fail rule/M5Fil.a2: 63 ...
+
+The rule takes the larger side of each fill shape's bounding box. The fill script meant
+to cut every piece over 5 um both ways, but KLayout's two-argument ``with_bbox_max``
+takes a size to match and an inverse flag, so the selection of large pieces was empty
+and the filter after it let every piece through. With the flag given (commit 2aa7b25)
+no fill shape of Metal1 to Metal5 is over 5 um, the densities moved by 0.1% at most
+(Metal2 43.6%, lowest window 39.0%), and the drc group passed on the GDS filled again
+from the same stream-out::
+
+    PASS  drc          3 of 3 items passed, 2648 s
+      note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+      note: not counted: 939 markers inside black boxes, where a bond pad meets its I/O cell
