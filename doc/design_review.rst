@@ -9,8 +9,7 @@ plans, and the design's own hazards. Each finding below gives the failing case, 
 severity, the fix now in the specification or the reason for none, and the test or run
 that covers it. A second review of the revised plan gave DR9 to DR14, the project's
 own netlist checks of the first full layout gave DR15 and DR16, and the sign-off of the
-full pass from a clean checkout gave DR17 to DR20. DR17 to DR20 are covered by run
-"Square die" only where the table says so.
+full pass from a clean checkout gave DR17 to DR20.
 
 The chip testbench runs are named workload (with receiver stalls on its second frame),
 mbist, resets, ring, deadline (with an incompressible frame sent plain) and tap. The tone
@@ -21,8 +20,9 @@ still in the filter pipeline.
 ``scripts/check_floorplan`` holds the placed design to the floorplan and scan targets,
 and ``signoff run`` checks timing in each mode.
 The runs, ``signoff run`` checks and ``make check-*`` targets named below all passed in
-the full pass from a clean checkout of commit 942128a (run record "Full pass from a
-clean checkout"), and ``make check-model`` passes in the continuous integration.
+the closure pass, ``make signoff`` from a clean checkout of commit 2aa7b25, which ended
+SIGNOFF PASS (run record "Closure pass from a clean checkout"), and ``make check-model``
+passes in the continuous integration.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +193,8 @@ clean checkout"), and ``make check-model`` passes in the continuous integration.
      - low
      - The die side is set by the axis that needs more, and the core is centred on the
        other axis on its own grid: 3258.36 um square, core from (363.84, 362.88).
-     - ``signoff run``, figures ``die_area_um2`` and ``die_side_difference_um``
-       (not yet run; the outline is printed by ``scripts/outline.py`` in run "Square die")
+     - ``signoff run``, goals ``die_area_um2`` (10.617 mm2) and
+       ``die_side_difference_um`` (0 um)
    * - DR18
      - A top routing layer of Metal5 counted the chip's ports, which are bond pads on
        TopMetal2, so no chip in a pad ring could meet it, and it did not show a signal
@@ -203,14 +203,14 @@ clean checkout"), and ``make check-model`` passes in the continuous integration.
      - The rule is held on signal wires: their length on TopMetal1 and on TopMetal2 must
        be 0.
      - ``signoff run``, figures ``wire_length_TopMetal1_um`` and
-       ``wire_length_TopMetal2_um`` (run "Square die": 0 um each)
+       ``wire_length_TopMetal2_um`` (0 um each)
    * - DR19
      - ``tdo`` was loaded with 10 pF, which with the pad's own 0.25 pF lies beyond the
        10 pF to which every three-state pad of the kit is characterized.
      - low
      - The test board must keep the ``tdo`` line at 9.5 pF. The constraints set that load
        on ``tdo`` alone, and the interface and integration documents state it.
-     - ``signoff run``, electrical (run "Square die")
+     - ``signoff run``, electrical
    * - DR20
      - Fixed 5 um and 2 um fill boxes with 0.6 um of clearance left the gaps between
        routed wires empty, so Metal2 reached 29.1% against the kit's 35% and windows of
@@ -219,5 +219,4 @@ clean checkout"), and ``make check-model`` passes in the continuous integration.
      - Fill follows the free space of each metal, cut along its routing direction
        within the kit's fill widths and spacing, and the fill script prints each layer's
        global and worst-window density.
-     - ``signoff run``, drc (not yet run on the new fill; its density print in run
-       "Square die")
+     - ``signoff run``, drc, density rules and the fill's width, spacing and grid rules

@@ -89,3 +89,13 @@ removes.
      - fill over 5 um on Metal2 to Metal5, then clean after 2aa7b25
      - 62,254
      - 1.684
+   * - :doc:`closure_pass`
+     - 2aa7b25
+     - GDS, full sign-off (SIGNOFF PASS), own checks, from a clean checkout
+     - +0.662 (extracted, all modes)
+     - 0.00
+     - +0.032
+     - 0
+     - 0
+     - 62,254 (outline count)
+     - 1.684
