@@ -318,7 +318,7 @@ aligned. The functional outputs, ``out_clk`` among them, are not timed in ``shif
 are masked, and the functional inputs are held still.
 
 A full load takes as many shift cycles as the longest chain has flops. The chains of the
-last full pass are below. Their lengths and the place of the lockup latches follow the
+release build are below. Their lengths and the place of the lockup latches follow the
 placement, and the chain and pin map of each build gives them, with the flops and lockup
 latches in shift order, their clocks and edges.
 
@@ -347,6 +347,30 @@ latches in shift order, their clocks and edges.
      - ``scan_out[2]`` to ``scan_out[7]``
      - 1,654 each
      - ``clk``
+
+Results in simulation
+---------------------
+
+Both test procedures were simulated on the final netlist of the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Test
+     - Clocks
+     - Result
+   * - Scan shift through all eight chains (``make check-scan``)
+     - ``clk``, ``ring_clk`` and ``tck`` at 25 MHz, rising together
+     - pass: 3,326 shift cycles, 13,374 bits unloaded and compared, 13,234 flops
+       checked
+   * - MBIST through the TAP (sign-off's netlist simulation of the chip testbench)
+     - ``clk`` at 101.6064 MHz, ``tck`` at 20 MHz
+     - pass from random and all-ones register starts, 20,521 ``clk`` cycles, status
+       0x0001
+   * - MBIST with a fault planted at one macro of each kind (``make check-mbist-faults``)
+     - as above
+     - pass: the status and fail map name exactly the faulty macro in every case
 
 
 Test access port
@@ -395,7 +419,8 @@ MBIST
 MBIST runs March C- on all ten macros at once through their BIST ports, with
 ``test_mode`` and ``scan_en`` low and ``clk`` at its functional period. A run takes
 2 x 10 x 1,024 = 20,480 ``clk`` cycles and a few guard cycles, under 21,000 cycles
-(about 0.21 ms), against the requirement of 50,000. ``tck`` only starts the run and reads
+(about 0.21 ms), against the requirement of 50,000. The chip testbench measures 20,521
+cycles from the start to done. ``tck`` only starts the run and reads
 its status.
 
 A start is accepted only while the encoder is disabled, the sequencer is idle and the
@@ -505,15 +530,15 @@ Hand-off views
    * - View
      - File in build/dst_chip/views
      - Target
-     - Checks passed
+     - Checks passed in the release build
    * - GDS with seal ring and fill
      - ``dst_chip.gds``
      - ``views-gds``
-     - keep-out check of the GDS; DRC and LVS not yet run on this layout
+     - sign-off DRC and LVS, keep-out check of the GDS
    * - LEF abstract
      - ``dst_chip.lef``
      - ``views-abstract``
-     - read back in OpenROAD
+     - read back in OpenROAD: 3258.36 um square, 52 pins
    * - Liberty
      - ``dst_chip_slow.lib``, ``dst_chip_typ.lib``, ``dst_chip_fast.lib``
      - ``views-abstract``
@@ -521,7 +546,8 @@ Hand-off views
    * - Verilog netlist
      - ``dst_chip.v``
      - ``views-netlist``
-     - none yet on this layout
+     - equal to the netlist that sign-off judged: equivalence with synthesis and RTL,
+       netlist simulation of the chip testbench, scan shift and MBIST fault test
    * - LVS netlist (SPICE)
      - ``dst_chip_lvs.cdl``
      - ``views-lvs``
@@ -529,20 +555,25 @@ Hand-off views
    * - SPEF at maximum, nominal and minimum RC
      - ``dst_chip_max.spef``, ``dst_chip_nom.spef``, ``dst_chip_min.spef``
      - ``views-spef``
-     - read in STA against the netlist
+     - read in STA with the netlist and each mode's SDC, below
    * - SDC of each mode
      - ``dst_chip_func.sdc``, ``dst_chip_shift.sdc``, ``dst_chip_capture.sdc``,
        ``dst_chip_mbist.sdc``
      - ``views-sdc``
-     - read against the netlist at three corners
+     - read with the netlist and SPEF in all four modes at three corners, below
    * - Chain and pin map
      - ``dst_chip_scan_map.json``, ``dst_chip_chains.csv``, ``dst_chip_pins.csv``,
        ``dst_chip_scan_map.txt``
      - ``views-map``
-     - the map's own chain and pad checks
+     - the map's own chain and pad checks, and the scan shift simulation, which reads
+       the JSON map
 
-``make views`` builds them all. The checks above were run on the views of an earlier
-build of the same scripts; the release run will give the checks of the final views.
+``make views`` builds them all. The mode SDCs leave the clocks ideal, because sign-off
+propagates them through the built tree itself, so a reader of the views must set
+``set_propagated_clock [all_clocks]`` after reading them. With that, the netlist, the
+SDC of ``func`` and the SPEF of each corner gave +0.671 ns of setup at the slow corner
+(sign-off +0.662 ns) and +0.032 ns of hold at the fast corner (sign-off +0.032 ns).
+Without it every mode and corner still read without error and with positive slack.
 
 
 Sign-off state
@@ -551,18 +582,22 @@ Sign-off state
 There is one sign-off level, ``dst_chip``. ``signoff run`` covers the four modes at the
 slow, typical and fast corners, and the project's own checks cover scan shift through
 every chain of the final netlist, the four-state reset check, utilization, chain
-balance, scan wirelength, hold-buffer area, the keep-out, pin sides and the IR drop in
-each mode.
+balance, scan wirelength, hold-buffer area, the keep-out, pin sides, the IR drop in
+each mode and the MBIST fault test on the final netlist.
 
-The chip is not signed off and has no release run yet. The last complete ``make
-signoff`` was made on the earlier, not quite square outline and ended SIGNOFF OPEN. The
-current layout has been built to its views but not yet judged by ``signoff run``. The
-README of the repository gives each figure with the run that made it.
+The chip is signed off. ``make signoff`` from a clean checkout of commit 2aa7b25 ended
+SIGNOFF PASS with every own check passing. Release 1.0 is that build, judged again by
+``signoff run --release`` at commit c9fa8ba, which also ended SIGNOFF PASS. The README of the repository
+gives each figure with the run that made it.
 
 These parts are not checked:
 
 * No ATPG patterns and no fault coverage are produced, and ``capture`` is timed but no
   capture pattern is simulated.
-* The kit's extra DRC rules are left out of sign-off.
-* The IR script models the pads as sources at the grid landings beside them, not the pad
-  ring's own bus, and uses placement parasitics at the typical corner.
+* The IR script feeds the rails at the supply pads' core-side pins and takes the supply
+  path outside them as ideal. It uses average power per mode at the typical corner with
+  the nominal extraction, and leaves out dynamic drop, decoupling, the I/O supplies and
+  electromigration.
+* The kit's extra DRC rules are left out of a release of this size, and the MBIST fault
+  test does not count at a release, because sign-off counts an extra testbench neither
+  there nor in its netlist simulation.

@@ -99,3 +99,13 @@ removes.
      - 0
      - 62,254 (outline count)
      - 1.684
+   * - :doc:`release_1_0`
+     - c9fa8ba, on the build of :doc:`closure_pass`
+     - release sign-off (SIGNOFF PASS), views, check-cases
+     - +0.662 (extracted, all modes)
+     - 0.00
+     - +0.032
+     - 0
+     - 0
+     - 62,254 (outline count)
+     - 1.684
