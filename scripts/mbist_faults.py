@@ -5,6 +5,7 @@ usage: mbist_faults.py --netlist NETLIST.v --work DIR
 """
 
 import argparse
+import itertools
 import os
 import re
 import time
@@ -55,7 +56,7 @@ def verilator_cells(work, masters):
             if primitive not in PRIMITIVES:
                 fail(f"no Verilator model for primitive {primitive} of {name.group(1)}")
             used.add(primitive)
-        count = iter(range(len(module)))
+        count = itertools.count()
         modules[index] = re.sub(r"^(\s*)(ihp_\w+)\s*\(", lambda match: f"{match.group(1)}{match.group(2)}_module "
                                 f"u_primitive{next(count)} (", module, flags=re.M)
     if "ihp_dff_r" not in used:
@@ -73,17 +74,6 @@ def verilator_cells(work, masters):
             kind = "wire" if body.startswith("assign") else "reg"
             handle.write(f"module {name}_module (output {kind} {output}, input {inputs});\n    {body}\nendmodule\n")
     return [cells, kit["udp"], primitives]
-
-
-def input_pad(path):
-    """Verilator refuses the inout pin of the input pad, which the netlist ties to a top-level input."""
-    with open(path) as handle:
-        text = handle.read()
-    text, count = re.subn(r"(module sg13g2_IOPadIn \(.*?)\binout pad;", r"\1input pad;", text, flags=re.S)
-    if count != 1:
-        fail(f"no input pad model in {path}")
-    with open(path, "w") as handle:
-        handle.write(text)
 
 
 def main():
@@ -106,8 +96,7 @@ def main():
     if not macros:
         fail(f"no SRAM macros in {args.netlist}")
     masters = set(instances.values())
-    models = kit_models(work, masters, pins, cells=verilator_cells(work, masters))
-    input_pad(os.path.join(work, "sg13g2_io_sim.v"))
+    models = kit_models(work, masters, pins, cells=verilator_cells(work, masters), input_pad=True)
 
     # build
     objects = os.path.join(work, "obj")

@@ -41,12 +41,15 @@ def kit_paths():
     return paths
 
 
+def without_specify(text):
+    return re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
+
+
 def untimed(source):
     """The kit's cell models without specify blocks, the timing checks' delayed inputs named as the inputs."""
     with open(source) as handle:
         text = handle.read()
-    text = re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
-    return text.replace("delayed_", "")
+    return without_specify(text).replace("delayed_", "")
 
 
 def prepare_cells(source, target):
@@ -70,16 +73,21 @@ def prepare_cells(source, target):
         handle.write("".join(modules))
 
 
-def prepare_io(source, target):
+def prepare_io(source, target, input_pad=False):
+    """Pad models without timing; input_pad makes the input pad's pad pin an input, since
+    Verilator refuses the inout that the netlist ties to a top-level input."""
     with open(source) as handle:
-        text = handle.read()
-    text = re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
+        text = without_specify(handle.read())
+    if input_pad:
+        text, count = re.subn(r"(module sg13g2_IOPadIn \(.*?)\binout pad;", r"\1input pad;", text, flags=re.S)
+        if count != 1:
+            fail(f"no input pad model in {source}")
     with open(target, "w") as handle:
         handle.write("// run-time copy written by scripts/scan_shift.py\n")
         handle.write(text)
 
 
-def kit_models(work, masters, pins, cells=None):
+def kit_models(work, masters, pins, cells=None, input_pad=False):
     """Model files for the kit cells, pads and SRAMs that the design instantiates.
 
     cells, if given, replaces the cell and primitive models of the Icarus benches.
@@ -89,7 +97,7 @@ def kit_models(work, masters, pins, cells=None):
         cells = [os.path.join(work, "sg13g2_stdcell_sim.v"), kit["udp"]]
         prepare_cells(kit["cells"], cells[0])
     io = os.path.join(work, "sg13g2_io_sim.v")
-    prepare_io(kit["io"], io)
+    prepare_io(kit["io"], io, input_pad)
     models = cells + [io]
     with open(kit["cells"]) as handle:
         defined = set(re.findall(r"^module\s+(\w+)", handle.read(), re.M))
