@@ -64,7 +64,7 @@ GRT_INPUTS = $(DST_BUILD)/cts.odb $(DST_BUILD)/cts.sdc \
 ROUTE_INPUTS = $(DST_BUILD)/grt.odb $(DST_BUILD)/grt.sdc \
     $(DST_ROOT)/flow/config.mk $(DST_ROOT)/flow/parasitics.tcl
 ECO_INPUTS = $(DST_BUILD)/route.odb $(DST_BUILD)/route.sdc \
-    $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl fastroute.tcl figures.tcl eco_extract.tcl eco.tcl supplies.tcl)
+    $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl fastroute.tcl figures.tcl eco_extract.tcl eco.tcl extract.tcl supplies.tcl wire_order.tcl)
 FINISH_INPUTS = $(DST_BUILD)/eco.odb $(DST_BUILD)/eco.sdc \
     $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl)
 GDS_INPUTS = $(DST_BUILD)/final.odb $(DST_BUILD)/final.def $(DST_ROOT)/flow/config.mk $(DST_ROOT)/scripts/seal_fill.py

@@ -7,7 +7,8 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(DST_ROOT)/flow/figures.tcl
-source $::env(DST_ROOT)/flow/extract.tcl
+source $::env(DST_ROOT)/flow/supplies.tcl
+source $::env(DST_ROOT)/flow/wire_order.tcl
 
 set block [ord::get_db_block]
 
@@ -162,7 +163,7 @@ proc dst_split_clock_buffers {limit} {
         }
         utl::info FLW 872 "[$inst getName]: [llength $loads] loads split over $groups buffers"
     }
-    global_connect
+    dst_global_connect
     return $split
 }
 
@@ -246,35 +247,18 @@ proc dst_legalize {placed} {
     check_placement -verbose
 }
 
-# wires of the nets whose pins changed or moved, and of the nets named, are taken up and
-# routed again. A named net has its driver connected anew, so that global routing sees it
-# as changed.
-proc dst_reroute {before named} {
+# wires of the nets whose pins changed or moved are taken up and routed again
+proc dst_reroute {before} {
     global block
     set after [dst_net_shapes]
     set rerouted 0
     dict for {name pins} $after {
-        if {$name ni $named && [dict exists $before $name] && [dict get $before $name] eq $pins} {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
             continue
         }
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-        }
-        if {$name in $named} {
-            set net_held [$net isDoNotTouch]
-            $net setDoNotTouch 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set inst [$iterm getInst]
-                    set held [$inst isDoNotTouch]
-                    $inst setDoNotTouch 0
-                    $iterm disconnect
-                    $iterm connect $net
-                    $inst setDoNotTouch $held
-                }
-            }
-            $net setDoNotTouch $net_held
         }
         incr rerouted
     }
@@ -317,7 +301,15 @@ proc dst_partial_nets {} {
     return [lsort -unique $nets]
 }
 
-source $::env(DST_ROOT)/flow/supplies.tcl
+# the database and constraints written, the new wires extracted and the figures and limit
+# misses read from them
+proc dst_write_round {label figures} {
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
+    dst_write_extracted $::env(RESULTS_DIR)/5_eco.odb $::env(RESULTS_DIR)/5_eco.spef
+    dst_stage_figures $figures
+    return [dst_electrical_misses $label]
+}
+
 set buffered {}
 set before [dst_net_shapes]
 set placed [dst_placement_state]
@@ -337,36 +329,24 @@ dst_split_clock_buffers 8
 dst_limit_repair
 repair_timing -hold -hold_margin $::env(DST_ECO_HOLD_MARGIN) -verbose
 dst_legalize $placed
-dst_reroute $before {}
-orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
-
-# the figures again from the new wires, extracted once the database is written
-dst_extract $::env(RESULTS_DIR)/5_eco.spef
-dst_read_parasitics $::env(RESULTS_DIR)/5_eco.spef
-dst_stage_figures eco_after
-set misses_after [dst_electrical_misses "after the ECO"]
+dst_reroute $before
+set misses_after [dst_write_round "after the ECO" eco_after]
 utl::info FLW 874 "ECO: $misses_before limit misses before, $misses_after after"
 
-# a second round for the limits that the new wires broke, and for nets that the extraction
-# left partly open where one wire meets another
-set partial [dst_partial_nets]
+# a second round for the limits that the new wires broke
 set late [dst_limit_pins]
-utl::info FLW 880 "ECO: [dict size $late] limit pins and [llength $partial] partly extracted nets after the first round ($partial)"
-if {[dict size $late] || [llength $partial]} {
+utl::info FLW 880 "ECO: [dict size $late] limit pins after the first round"
+if {[dict size $late]} {
     set before [dst_net_shapes]
     set placed [dst_placement_state]
     dst_remove_fill
     global_route -start_incremental
     dst_limit_repair
     dst_legalize $placed
-    dst_reroute $before $partial
-    orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco.sdc
-    dst_extract $::env(RESULTS_DIR)/5_eco.spef
-    dst_read_parasitics $::env(RESULTS_DIR)/5_eco.spef
-    dst_stage_figures eco_second
-    set misses_second [dst_electrical_misses "after the second round"]
-    set partial [dst_partial_nets]
-    utl::info FLW 869 "ECO second round: $misses_second limit misses, [llength $partial] partly extracted nets ($partial)"
+    dst_reroute $before
+    set misses_second [dst_write_round "after the second round" eco_second]
+    utl::info FLW 869 "ECO second round: $misses_second limit misses"
 }
+
+set partial [dst_partial_nets]
+utl::info FLW 881 "ECO: [llength $partial] partly extracted nets ($partial)"
