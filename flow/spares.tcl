@@ -1,6 +1,6 @@
 # spare groups for metal-only changes, created after the scan stitch so that no chain takes
-# their flop; about one group per 200 um square of logic, so that every cell has one within
-# 150 um
+# their flop; one group per 200 um square of logic, then more until every row has one
+# within 140 um, so that every cell has one within 150 um
 global group_width group_height row_height margin obstacles points targets given_up
 
 set block [ord::get_db_block]
@@ -95,10 +95,8 @@ proc centred {x y} {
     return [list $x $y]
 }
 
-# logic regions by query: standard cells binned by the group pitch, and on a fine grid for
-# the reach of the groups
+# logic regions by query: standard cells binned by the group pitch
 set bins [dict create]
-set cells_at [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
@@ -109,26 +107,32 @@ foreach inst [$block getInsts] {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set bin [list [expr {($x - [$core xMin]) / $pitch}] [expr {($y - [$core yMin]) / $pitch}]]
     dict lappend bins $bin [list $x $y]
-    dict set cells_at [list [expr {$x / $grid}] [expr {$y / $grid}]] 1
 }
 
-# rows in the channels between macros count as logic too: the pad and macro nets cross
-# them, and the tree and hold repair put buffers there after placement
+# the reach is held on every row, not only where logic stood at global placement: the tree,
+# hold repair and the ECO put buffers into rows that were empty then, and in two passes the
+# farthest of them stood 230 and 175 um from a group
+proc in_obstacle {x y} {
+    foreach box $::obstacles {
+        lassign $box bx0 by0 bx1 by1
+        if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+set points {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box dx] >= 100 * $dbu} {
-        continue
-    }
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     for {set x [expr {[$box xMin] + $grid / 2}]} {$x < [$box xMax]} {incr x $grid} {
-        dict set cells_at [list [expr {$x / $grid}] [expr {$y / $grid}]] 1
+        if {![in_obstacle $x $y]} {
+            lappend points [list $x $y]
+        }
     }
 }
-set points [lmap key [dict keys $cells_at] {
-    list [expr {[lindex $key 0] * $grid + $grid / 2}] [expr {[lindex $key 1] * $grid + $grid / 2}]
-}]
 
-# the clear grid point nearest to (x, y), among those that hold logic
+# the clear grid point nearest to (x, y), among the row points
 proc clear_point_near {x y} {
     set best ""
     set best_distance inf
@@ -170,8 +174,8 @@ foreach bin [lsort -dictionary [dict keys $bins]] {
     }
 }
 
-# groups at the logic farthest from any group until every cell has one within reach; logic
-# that no clear place can reach is given up and reported
+# groups at the row point farthest from any group until every point has one within reach;
+# a point that no clear place can reach is given up and reported
 proc farthest_point {} {
     set worst ""
     set worst_distance -1
@@ -201,7 +205,7 @@ set given_up [dict create]
 set added 0
 while {1} {
     lassign [farthest_point] worst worst_distance
-    if {$worst_distance <= $reach_limit || $added >= 40} {
+    if {$worst_distance <= $reach_limit || $added >= 100} {
         break
     }
     set target [clear_point_near {*}$worst]
@@ -212,7 +216,7 @@ while {1} {
     lappend targets $target
     incr added
 }
-utl::info FLW 881 [format "spare groups: %d, %d of them added for reach; farthest logic %.0f um from a group, %d points of logic out of reach" \
+utl::info FLW 881 [format "spare groups: %d, %d of them added for reach; farthest row point %.0f um from a group, %d row points out of reach" \
     [llength $targets] $added [expr {$worst_distance / $dbu}] [dict size $given_up]]
 
 # group cells, their inputs on the group's own ties: the flop's clock, data, scan data and
