@@ -235,8 +235,9 @@ its record, so release 1.1 is not signed off.
      - The spare-cell groups are created after stitching. Their flops are not
        dont_touch, because a dont_touch flop stops the clock tree builder. The scan
        checks leave out ``spare_`` instances and report how many they left out.
-     - the three scan checks on the release 1.1 pass (each left out the 128 spare flops
-       and passed), and ``make check-cases`` with a real flop left out of every chain
+     - the three scan checks on the release 1.1 pass of cbd10fc (each left out the 158
+       spare flops and passed), and ``make check-cases`` with a real flop left out of
+       every chain
    * - DR22
      - The ECO stage removed every decap cell. The kit's decap cells are spacer cells
        like fill, and the stage removes all fillers and fills again with plain fill
@@ -244,18 +245,18 @@ its record, so release 1.1 is not signed off.
      - high
      - Steps that remove fill remove only the plain fill masters, so the decap placed
        before detailed routing stays.
-     - check-decap on the release 1.1 pass (15,107 decap cells at placement and in the
-       final database), and ``signoff run`` drc, alone on a GDS with decap and in the
-       release 1.1 pass
+     - check-decap on the release 1.1 pass of cbd10fc (15,028 decap cells at placement
+       and in the final database), and ``signoff run`` drc, alone on a GDS with decap and
+       in that pass
    * - DR23
      - The LVS netlist left out the decap cells, because the netlist writer skips spacer
        cells unless told otherwise. The decap subcircuits hold MOS devices, so the kit's
        LVS would find devices in the layout that the netlist does not have.
      - medium
      - The LVS netlist includes the decap cells.
-     - the LVS netlist of the release 1.1 pass holds the 15,107 decap cells; the kit's
-       LVS deck on the delivered GDS and netlist did not end, and cannot take the kit's
-       pads and SRAMs as shipped (open, see the run record)
+     - the LVS netlist of the release 1.1 pass of cbd10fc holds the 15,028 decap cells;
+       the kit's LVS deck did not end in four hours on the views of the first 1.1 pass,
+       and cannot take the kit's pads and SRAMs as shipped (open, see the run record)
    * - DR24
      - The revision tie pairs were lost. Synthesis sweeps the tie cell whose output is
        open, the floorplan's removal of dead logic takes it where synthesis left it, and
@@ -263,7 +264,7 @@ its record, so release 1.1 is not signed off.
      - medium
      - Both cells of every pair are kept through synthesis, set dont_touch before the
        floorplan steps and placed by script as a pair beside their load.
-     - check-revision on the release 1.1 pass (every pair side by side, one output
+     - check-revision on the release 1.1 pass of cbd10fc (every pair side by side, one output
        connected), and IDCODE and ID read by the testbench in ``signoff run`` bench and
        gatesim
    * - DR25
@@ -277,4 +278,5 @@ its record, so release 1.1 is not signed off.
        utilization at the floorplan stays.
      - ``signoff run`` goals ``die_area_um2`` and ``die_side_difference_um``, and the
        floorplan check of the outline against the values of release 1.0, on the release
-       1.1 pass, with a moved outline among the bad inputs of ``make check-cases``
+       1.1 pass of cbd10fc, with a moved outline among the bad inputs of ``make
+       check-cases``

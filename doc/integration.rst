@@ -657,11 +657,11 @@ SIGNOFF PASS with every own check passing. Release 1.0 is that build, judged aga
 ``signoff run --release`` at commit c9fa8ba, which also ended SIGNOFF PASS. The README of the repository
 gives each figure with the run that made it.
 
-Release 1.1 is not signed off. The first clean pass of its base, at commit 789c227, ended
-SIGNOFF FAIL on the supply pins of the spare and tie cells, one partly extracted spare
-net and one capacitance miss, and its spare groups left three hold buffers in a macro
-channel 230.5 um from the nearest group. The flow has been fixed at each cause since, and
-the release 1.1 views described in this document must come from a later clean pass.
+Release 1.1 is the build of ``make signoff`` from a clean checkout of commit cbd10fc,
+which ended SIGNOFF PASS with every own check passing. ``signoff run --release`` on that
+build, at commit 7dff023, also ended SIGNOFF PASS. The views of
+release 1.1 come from that build. Its spare groups number 158 (2.15% of the cell area),
+so that every cell has a group within 150 um, and its decap cells 15,028.
 
 These parts are not checked:
 

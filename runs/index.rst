@@ -120,3 +120,34 @@ removes.
      - 0
      - 62,325 (outline count)
      - 1.701
+   * - :doc:`release_1_1`, second pass
+     - baadc06
+     - GDS, full sign-off from a clean checkout (SIGNOFF PASS), own checks (check-spares
+       fails on reach)
+     - +0.757 (extracted, all modes)
+     - 0.00
+     - +0.031
+     - 0
+     - 0
+     - 62,325 (outline count)
+     - 1.699
+   * - :doc:`release_1_1`, third pass
+     - cbd10fc
+     - GDS, full sign-off from a clean checkout (SIGNOFF PASS), every own check passing
+     - +0.664 (extracted, all modes)
+     - 0.00
+     - +0.032
+     - 0
+     - 0
+     - 62,325 (outline count)
+     - 1.707
+   * - :doc:`release_1_1`, release run
+     - 7dff023, on the build of the third pass
+     - release sign-off (SIGNOFF PASS), views, check-cases
+     - +0.664 (extracted, all modes)
+     - 0.00
+     - +0.032
+     - 0
+     - 0
+     - 62,325 (outline count)
+     - 1.707

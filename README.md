@@ -17,24 +17,25 @@ build folder ended SIGNOFF PASS, and every one of the project's own checks passe
 on it, at commit c9fa8ba, also ended SIGNOFF PASS, and `make views` built the hand-off
 views from it (runs/release_1_0.rst).
 
-Release 1.1, a base with the same function, outline and bond-out that is ready for a
-metal-only change (spare groups, metal-programmable revision bits, decap, no-fill markers
-over the keep-out), is not signed off. Its first clean pass, at commit 789c227, ended
-SIGNOFF FAIL on grid, ir, parasitics and electrical, and two own checks failed
-(runs/release_1_1.rst). The flow has been fixed at each cause since, and the fixes have not
-yet been through a clean pass; the section Closed and open gives their state.
+Release 1.1 is a new base with the same function, outline and bond-out, ready for a
+metal-only change: 158 spare groups, twelve metal-programmable revision bits, 15,028 decap
+cells, no-fill markers over the keep-out and supply pads named by side. `make signoff`
+from a clean checkout of cbd10fc with an empty build folder ended SIGNOFF PASS, and every
+one of the project's own checks passed (runs/release_1_1.rst). Release 1.1 is that build:
+`signoff run --release` on it, at commit 7dff023, also ended SIGNOFF PASS, and `make views`
+found its hand-off views up to date.
 
 ![layout](runs/closure_pass_small.png)
 
-The layout above is the final GDS of that run (TopMetal grid, Metal5 over the macros,
-pads and seal ring).
+The layout above is the final GDS of the release 1.0 closure pass (TopMetal grid, Metal5
+over the macros, pads and seal ring).
 
 ## Releases
 
 | release | commit | verdict | run record | how to rebuild |
 |---|---|---|---|---|
 | 1.0 | c9fa8ba (build of 2aa7b25) | SIGNOFF PASS | "Release 1.0", runs/release_1_0.rst | `git checkout c9fa8ba`, then `make signoff` |
-| 1.1 base | 789c227 (first clean pass) | SIGNOFF FAIL (grid, ir, parasitics, electrical); not released | "Release 1.1 base: first clean pass", runs/release_1_1.rst | `git checkout 789c227`, then `make signoff`; the fixes after it need a clean pass of their own |
+| 1.1 | 7dff023 (build of cbd10fc) | SIGNOFF PASS | "Release 1.1", runs/release_1_1.rst | `git checkout 7dff023`, then `make signoff` |
 
 The closure pass built 2aa7b25, and release 1.0 is that build judged again at c9fa8ba.
 The commits in between change no input of a flow stage. `git diff 2aa7b25 c9fa8ba --stat`
@@ -46,39 +47,43 @@ among the own checks, and its runs/signoff.csv holds the figures of the 1.0 buil
 which sign-off's record check compares. The release verdict itself came from `signoff
 run signoff/dst_chip.toml --release` on that build.
 
+Release 1.1 is the build of cbd10fc judged again at 7dff023, which adds only
+runs/signoff.csv from that build and the layout picture (`git diff cbd10fc 7dff023
+--stat`). Check out 7dff023, so that the record check compares with the 1.1 figures.
+
 ## Targets and results
 
 The release 1.0 column comes from the closure pass, `make signoff NUM_CORES=8` on a clean
 checkout of 2aa7b25, which the release run on the same build repeated. The release 1.1
-column comes from the first clean pass of the release 1.1 base, `make signoff` on a clean
-checkout of 789c227 (runs/release_1_1.rst), which failed and is not signed off. "signoff"
+column comes from the third clean pass of the release 1.1 base, `make signoff` on a clean
+checkout of cbd10fc (runs/release_1_1.rst). "signoff"
 means `signoff run signoff/dst_chip.toml`; the other checks are the project's own.
 
-| target | limit | release 1.0 (2aa7b25), signed off | release 1.1 base (789c227), not signed off | check |
+| target | limit | release 1.0 (2aa7b25), signed off | release 1.1 (cbd10fc), signed off | check |
 |---|---|---|---|---|
-| core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.662 ns (slow), hold +0.032 ns (fast) | setup +0.570 ns, hold +0.049 ns | signoff slack |
+| core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.662 ns (slow), hold +0.032 ns (fast) | setup +0.664 ns (slow), hold +0.032 ns (fast) | signoff slack |
 | frame processing (`frame_cycles`) | under 1,000,000 cycles | 758,881 | 758,881 | bench, workload |
 | MBIST March C- on ten macros (`mbist_cycles`) | under 50,000 cycles | 20,521, passing on the final netlist | 20,521, passing on the final netlist | bench, mbist; signoff gatesim |
 | MBIST finds a planted fault and names its macro | one macro of each kind | as specified on the RTL and the final netlist (netlist run by hand from d9173c5) | as specified, the netlist run inside `make signoff` | fault test in signoff bench; check-mbist-faults |
 | bench and coverage | 90% of lines and branches | 98.6% of lines, 96.4% of branches | 98.6%, 96.4% | signoff coverage |
-| mutants | 85% of all, 70% in control | 90% (27 of 30) and 95% (19 of 20) with the fault test; 86.7% and 90% without it, which binds at a release | 90% and 95% with the fault test | signoff mutants |
+| mutants | 85% of all, 70% in control | 90% (27 of 30) and 95% (19 of 20) with the fault test; 86.7% and 90% without it, which binds at a release | 90% and 95% with the fault test; 86.7% and 90% without it | signoff mutants |
 | final netlist against synthesis and against the RTL | proved | equal, scan compared with `scan_en` low | equal | signoff equiv, rtl |
 | core utilization at the floorplan, outline fixed | 54% | 54.07% | 54.05%, outline equal to 1.0 | check-final |
 | die area and square die | 10.55 to 10.62 mm2, sides within 0.01 um | 3258.36 x 3258.36 um, 10.617 mm2, difference 0 um | the same | signoff goals |
 | cells | about 52,000 logic cells (sign-off allows up to 96,000) | `logic_cells` 51,911 (109,300 synthesized) | 51,970 (109,244) | signoff size |
 | keep-out 250 x 250 um, nothing below TopMetal1 | clear | clear in the database and in the filled GDS | clear, and covered by the seven no-fill markers | check-final, check-keepout-gds |
-| eight scan chains within one flop | 1 flop | 1,654 to 1,655 flops, shift simulation through every chain | the same, 128 spare flops left out | check-scan |
-| scan-data wirelength | under 8% | 6.92% | 6.95% | check-routed |
-| hold buffers | under 8% of cell area | 4.86% | 5.07% | check-routed |
-| static IR drop per rail at 1.25 times each mode | 2% | VDD 1.071% (functional peak), 1.160% (MBIST), 0.788% (shift); VSS 0.934% at most | not measured: 2,328 spare and tie cells on no supply net | check-ir, signoff ir |
-| supply pins on their nets | all | all | 4,656 pins on no net (**fail**) | signoff grid |
+| eight scan chains within one flop | 1 flop | 1,654 to 1,655 flops, shift simulation through every chain | the same, 158 spare flops left out | check-scan |
+| scan-data wirelength | under 8% | 6.92% | 6.89% | check-routed |
+| hold buffers | under 8% of cell area | 4.86% | 4.97% | check-routed |
+| static IR drop per rail at 1.25 times each mode | 2% | VDD 1.071% (functional peak), 1.160% (MBIST), 0.788% (shift); VSS 0.934% at most | VDD 1.025% (functional peak), 1.223% (MBIST), 0.788% (shift); VSS 0.932% at most | check-ir, signoff ir |
+| supply pins on their nets | all | all | all | signoff grid |
 | signal wires on TopMetal1 and TopMetal2 | 0 um each | 0 um and 0 um | 0 um and 0 um | signoff goals |
-| slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items | 33 of 37: `place31101/X` 327 fF against 300 fF, slow corner (**fail**) | signoff electrical |
-| parasitics on every loaded net | all | all | one spare tie net partly extracted (**fail**) | signoff parasitics |
-| DRC and LVS | clean | 0 DRC markers (main rules and density), LVS 28 of 28 | the same | signoff drc, lvs |
-| spare groups | about 120, about 1.5% of cell area, every cell within about 150 um | none | 128 groups, 1.75%, farthest cell 230.5 um (**fail**, three hold buffers in a macro channel) | check-spares |
+| slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items | 37 of 37 items | signoff electrical |
+| parasitics on every loaded net | all | all | all | signoff parasitics |
+| DRC and LVS | clean | 0 DRC markers (main rules and density), LVS 28 of 28 | 0 DRC markers (main rules and density), LVS 28 of 28 | signoff drc, lvs |
+| spare groups | about 120, about 1.5% of cell area, every cell within about 150 um | none | 158 groups, 2.15%, farthest cell 141.3 um | check-spares |
 | revision bits | twelve tie pairs, values of 1.0 | none | twelve pairs side by side, IDCODE 0x1D570001 and ID 0x0D570100 | check-revision; signoff bench and gatesim |
-| decap | kept to the final database | none | 15,107 cells, 155,304 um2, 0.564 nF, all kept | check-decap |
+| decap | kept to the final database | none | 15,028 cells, 154,583 um2, 0.561 nF, all kept | check-decap |
 | bond-out | that of release 1.0 | | 72 pads with the cell, function and bond-pad centre of 1.0 | check-bondout |
 | coded frames against an independent decoder | bit-exact | ffmpeg PCM identical on every coded frame | unchanged | make check-model |
 
@@ -114,30 +119,27 @@ Closed, with the checks that show it:
 - the project's own checks in `make signoff`, each seen once to fail on a bad input
   (`make check-cases`).
 
-Open for release 1.1 (runs/release_1_1.rst):
-- The first clean pass (789c227) failed sign-off's grid, ir, parasitics and electrical
-  checks and the own checks check-spares (reach) and check-ir. The causes are fixed in
-  the flow since: supply pins of dont_touch cells are connected (`dst_global_connect`),
-  the ECO stage runs a second round for limit misses that its own routing left and for
-  partly extracted nets, and the spare groups also cover the short rows in the channels
-  between macros. A rerun of that build from the ECO stage with these fixes passed
-  sign-off's grid, electrical and slack groups (and its ir group: VDD 0.555%, VSS 0.427% on the workload, limit 1.6%), but the net `spare_93_lo_2`
-  came out of the second routing with the same wire and is still partly extracted, so
-  sign-off's parasitics check and the own IR check, which stops on such a net, still
-  fail there. The spare-group fix was checked on the global placement only. A clean pass
-  of the current commit has not been run. `make check-cases` passed in full on the build of that rerun.
-- No `signoff run --release` and no release 1.1 views were made.
-- The kit's KLayout LVS deck (`make kit-lvs`) does not end on this chip in three hours on
-  its one thread, and it cannot take the kit's pad cells or SRAM macros as the kit ships
-  their netlists (runs/release_1_1.rst gives what fails). Sign-off's lvs (28 of 28), a
-  comparison of every pad and SRAM master with the kit's GDS, and the decap count of the
-  LVS netlist stand in. On the views of the 789c227 pass the deck started at 03:16 on one
-  thread and was still running when this README was written, 2 hours 25 minutes later, in
-  the step where the 1.0 run was stopped (RF MOS model mapping, reached after 79
-  minutes); it has no result.
+Closed for release 1.1 (runs/release_1_1.rst): the spare groups, the revision tie pairs,
+the decap, the no-fill markers, the supply pad names and the bond-out of 1.0, each with
+its own check, and one clean `make signoff` of cbd10fc to SIGNOFF PASS with every own
+check passing. Two clean passes before it failed (789c227 on grid, ir, parasitics,
+electrical and two own checks; baadc06 on the reach of the spare groups only), and the
+record gives each cause and fix. The spare groups number 158 and take 2.15% of the cell
+area, against about 120 and 1.5% in the plan, because the reach of 150 um is held on every
+row of the core: the clock tree and hold repair put cells into rows that are empty at
+global placement, and the second pass failed on such cells.
+
+Open for release 1.1:
+- The kit's KLayout LVS deck (`make kit-lvs`) has not ended on this chip. It runs on one
+  thread, and it cannot take the kit's pad cells or SRAM macros as the kit ships their
+  netlists (runs/release_1_1.rst gives what fails). A run of four hours on the views of
+  the first clean pass was stopped at its limit, still extracting the layout (ESD devices,
+  since its 62nd minute, at 3.7 GB); it was not run on the views of the release build.
+  Sign-off's lvs (28 of 28), a comparison of every pad and SRAM master with the kit's GDS
+  (made on the views of the first pass), and the decap count of the LVS netlist stand in.
 
 Open: nothing is listed in signoff/pending, which holds what a release run still fails,
-and release 1.1 has had no release run. These were not run or are not judged:
+since the release runs of 1.0 and 1.1 both passed. These were not run or are not judged:
 - the kit's extra DRC rules, which sign-off leaves out of a design of over 10,000 cells,
   as at a release (one part of them ran over an hour on this die);
 - the fault test counts for the mutant bar only outside a release, because sign-off
@@ -148,6 +150,11 @@ and release 1.1 has had no release run. These were not run or are not judged:
   capture pattern is simulated.
 
 Known weaknesses, found by analysis and not by a failing check:
+- OpenROAD's extraction, which sign-off also runs, can drop a junction where several wire
+  ends meet, depending on the order in which the net's paths are stored, and then reports
+  the net as partly extracted. The ECO stage writes such a net's paths again in another
+  order until extraction reaches every pin (two nets in the release pass); the shapes stay
+  as routed. Any later step that routes the database again must repeat that loop;
 - the netlist view (`dst_chip.v`, the flow's final netlist) leaves out the 362 antenna
   diodes, which the flow writes as physical-only cells, so STA on the views warns and
   drops their pin capacitance (setup +0.540 ns from the view netlist against +0.527 ns
@@ -201,6 +208,9 @@ and ffmpeg (Debian package) for the model check.
 when the hash of its inputs changes. `make signoff` took 2 hours 40 minutes on a clean
 checkout of 2aa7b25 at eight threads (109 minutes to the views, then `signoff run` for
 50 minutes with the project's own checks beside it on four threads of their own).
-`make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv from such a run. The first clean pass of the release 1.1 base took 2 hours 42 minutes (116 minutes to the
-views). `make ci` took 20 minutes on a clean checkout of 99e552b. `make views` writes the hand-off
+`make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv from such a run. The release
+1.1 pass of cbd10fc took 2 hours 32 minutes (95 minutes to the views) beside another run
+of eight threads for its first half hour. `make ci` took 27 minutes on a clean
+checkout of 7dff023, beside a sign-off run of eight threads (17 minutes on an idle
+machine at ea00f83). `make views` writes the hand-off
 views listed in the integration notes, section Hand-off views.
