@@ -152,7 +152,8 @@ since the release runs of 1.0 and 1.1 both passed. These were not run or are not
 Known weaknesses, found by analysis and not by a failing check:
 - OpenROAD's extraction, which sign-off also runs, can drop a junction where several wire
   ends meet, depending on the order in which the net's paths are stored, and then reports
-  the net as partly extracted. The ECO stage writes such a net's paths again in another
+  the net as partly extracted (found by sign-off's parasitics check on the first 1.1
+  pass, and traced to the order by analysis). The ECO stage writes such a net's paths again in another
   order until extraction reaches every pin (two nets in the release pass); the shapes stay
   as routed. Any later step that routes the database again must repeat that loop;
 - the netlist view (`dst_chip.v`, the flow's final netlist) leaves out the 362 antenna
