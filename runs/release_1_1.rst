@@ -539,9 +539,11 @@ chip in the time given:
 * On the same views again, with the run given four hours at eight threads as asked
   (``timeout 4h scripts/kit_lvs.sh dst_chip.gds dst_chip_lvs.cdl RUN_DIR 8`` with the
   kit's cell, pad and four SRAM netlists, output outside the repository): started at
-  06:30, it reached "Extracting diodevdd_2kv ESD device" at 07:32 at 3.7 GB, logged
-  nothing after that, and was stopped at its limit at 10:30 (exit 124). It did not run on
-  the views of the third pass.
+  06:30, its log reached the RF MOS model mapping at 07:32 (3.7 GB) and "Apply RF MOS
+  model mapping" on the layout netlist at 09:50 (5.6 GB), and nothing after that. The
+  four-hour limit at 10:30 stopped the runner script but not KLayout under it, which was
+  stopped by hand at 12:02, still without a result. It did not run on the views of the
+  third pass.
 
 The deck cannot take two parts of the chip as the kit ships them, found by running it on
 single kit cells: the pad cells (no ``rppd`` resistor found in ``SecondaryProtection``,

@@ -132,9 +132,10 @@ global placement, and the second pass failed on such cells.
 Open for release 1.1:
 - The kit's KLayout LVS deck (`make kit-lvs`) has not ended on this chip. It runs on one
   thread, and it cannot take the kit's pad cells or SRAM macros as the kit ships their
-  netlists (runs/release_1_1.rst gives what fails). A run of four hours on the views of
-  the first clean pass was stopped at its limit, still extracting the layout (ESD devices,
-  since its 62nd minute, at 3.7 GB); it was not run on the views of the release build.
+  netlists (runs/release_1_1.rst gives what fails). A run on the views of the first clean
+  pass, given four hours, had no result after five and a half: its last log line, at
+  3 hours 20 minutes and 5.6 GB, was the RF MOS model mapping of the layout netlist. It
+  was not run on the views of the release build.
   Sign-off's lvs (28 of 28), a comparison of every pad and SRAM master with the kit's GDS
   (made on the views of the first pass), and the decap count of the LVS netlist stand in.
 
