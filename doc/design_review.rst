@@ -24,10 +24,10 @@ and ``signoff run`` checks timing in each mode.
 The runs, ``signoff run`` checks and ``make check-*`` targets named below all passed in
 the closure pass, ``make signoff`` from a clean checkout of commit 2aa7b25, which ended
 SIGNOFF PASS (run record "Closure pass from a clean checkout"), and ``make check-model``
-passes in the continuous integration. DR21 to DR25 are covered by the first clean pass of
-the release 1.1 base, ``make signoff`` from a clean checkout of commit 789c227 (run record
-"Release 1.1 base: first clean pass"). That run failed sign-off on other causes, given in
-its record, so release 1.1 is not signed off.
+passes in the continuous integration. DR21 to DR25 are covered by the third clean pass
+of release 1.1, ``make signoff`` from a clean checkout of commit cbd10fc, which ended
+SIGNOFF PASS with every own check passing, and by the release run on that build (run
+record "Release 1.1").
 
 .. list-table::
    :header-rows: 1

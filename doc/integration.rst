@@ -659,9 +659,9 @@ gives each figure with the run that made it.
 
 Release 1.1 is the build of ``make signoff`` from a clean checkout of commit cbd10fc,
 which ended SIGNOFF PASS with every own check passing. ``signoff run --release`` on that
-build, at commit 7dff023, also ended SIGNOFF PASS. The views of
-release 1.1 come from that build. Its spare groups number 158 (2.15% of the cell area),
-so that every cell has a group within 150 um, and its decap cells 15,028.
+build, at commit 7dff023, also ended SIGNOFF PASS. The views of release 1.1 come from
+that build. Its spare groups number 158 (2.15% of the cell area), so that every cell has
+a group within 150 um, and its decap cells 15,028.
 
 These parts are not checked:
 

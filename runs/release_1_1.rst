@@ -253,6 +253,7 @@ Failures and their causes
   global placement, and that channel held none. Fix: short rows between macros count as
   logic when the groups are placed. On the global placement of this run the script then
   gives 129 groups, two of them in that channel at (1168.9, 370.4) and (1167.4, 565.0) um.
+  The second pass showed that rule too narrow, and it was replaced (see that section).
 
 What passed
 ~~~~~~~~~~~
@@ -513,7 +514,7 @@ the ECO stage found no partly extracted net in this build.
 Decap and DRC before the full run
 ---------------------------------
 
-Before this run, the drc group was run alone with its own ``--out`` on a GDS with decap:
+Before the first clean pass, the drc group was run alone with its own ``--out`` on a GDS with decap:
 the placement of the development build (the same placement scripts) with plain fill
 added, streamed and filled by the flow's GDS stage. It passed::
 

@@ -150,13 +150,15 @@ since the release runs of 1.0 and 1.1 both passed. These were not run or are not
 - no ATPG patterns and no fault coverage are produced, and capture is timed but no
   capture pattern is simulated.
 
+A fault of OpenROAD's extraction, which sign-off also runs, is worked round in the flow.
+Where several wire ends of a net meet, the extraction can drop the junction, depending on
+the order in which the net's paths are stored, and then reports the net as partly
+extracted (found by sign-off's parasitics check on the first 1.1 pass, and traced to the
+order by analysis). The ECO stage writes such a net's paths again in another order until
+extraction reaches every pin (two nets in the release pass), and the shapes stay as
+routed. Any later step that routes the database again must repeat that loop.
+
 Known weaknesses, found by analysis and not by a failing check:
-- OpenROAD's extraction, which sign-off also runs, can drop a junction where several wire
-  ends meet, depending on the order in which the net's paths are stored, and then reports
-  the net as partly extracted (found by sign-off's parasitics check on the first 1.1
-  pass, and traced to the order by analysis). The ECO stage writes such a net's paths again in another
-  order until extraction reaches every pin (two nets in the release pass); the shapes stay
-  as routed. Any later step that routes the database again must repeat that loop;
 - the netlist view (`dst_chip.v`, the flow's final netlist) leaves out the 362 antenna
   diodes, which the flow writes as physical-only cells, so STA on the views warns and
   drops their pin capacitance (setup +0.540 ns from the view netlist against +0.527 ns
