@@ -329,6 +329,11 @@ check-cases: check-scan $(CHECKS)/ir/activity/done finish $(VIEW)_pins.csv $(VIE
 	done
 	grep -q '^FAIL used spares: .*spare_[0-9]*_nand2_0/A is on spare_[0-9]*_lo_[0-9]*, listed on spare_[0-9]*_hi_0' $(CHECKS)/cases/spares_patch_wrong_net.log
 	grep -q '^FAIL used spares: every instance .*spare_[0-9]*_nand3' $(CHECKS)/cases/spares_patch_unknown.log
+	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_BAD_ODB=$(CHECKS)/cases/spares_free.odb DST_EDIT=free \
+	    $(OPENROAD) -exit -no_init tests/cases/spares_broken.tcl
+	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/spares_free.odb DST_PATCH_SPARES=$(PATCH_SPARES) \
+	    $(OPENROAD) -exit -no_init scripts/check_spares.tcl > $(CHECKS)/cases/spares_free.log
+	grep -q '^FAIL dont_touch on every unused spare, .*spare_[0-9]*_dff' $(CHECKS)/cases/spares_free.log
 	cd $(DST_ROOT) && ! DST_ODB=$(DST_BUILD)/final.odb DST_PATCH_SPARES=$(CHECKS)/cases/spares_patch/none.csv \
 	    $(OPENROAD) -exit -no_init scripts/check_spares.tcl > $(CHECKS)/cases/spares_patch_none.log
 	grep -q '^FAIL no list of used spares' $(CHECKS)/cases/spares_patch_none.log

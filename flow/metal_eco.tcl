@@ -11,6 +11,18 @@ source $::env(DST_PATCH)
 utl::info FLW 910 "patch: [llength $::patch_spares] spares taken, [llength $::patch_nets] nets changed"
 patch_report $::env(RESULTS_DIR)/6_patch_spares.csv
 
+# the base left its spare flops free for the clock tree builder, which stops on a
+# dont_touch flop; no tree is built after the patch, so every unused spare is held now
+set held 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_\d+_dff$} $name] && [lsearch -exact $::patch_spares $name] < 0} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+utl::info FLW 918 "patch: $held unused spare flops set dont_touch"
+
 # the patch's nets lose their wires; a net left with one pin needs none
 set rerouted {}
 foreach name [lsort $::patch_nets] {

@@ -188,7 +188,7 @@ foreach group [lsort -integer [dict keys $groups]] {
         if {![$inst isPlaced]} {
             problem placed "[$inst getName] is [$inst getPlacementStatus]"
         }
-        if {$role ne "dff" && ![dict exists $patch [$inst getName]] && ![$inst isDoNotTouch]} {
+        if {($role ne "dff" || $patch_path ne "") && ![dict exists $patch [$inst getName]] && ![$inst isDoNotTouch]} {
             problem touch [$inst getName]
         }
     }
@@ -286,7 +286,11 @@ set mix [join [lmap {master number} $mix {expr {$number > 1 ? "$number $master" 
 verdict mix "cell mix: every group holds $mix and at least one tielo and one tiehi ($tie_count ties in all)"
 verdict tie "tie nets: each drives at most $tie_fanout pins of its own group (largest $tie_load_max)"
 verdict pins "pins: every input on a tie of its own group (RESET_B high, the rest low), every output open"
-verdict touch "dont_touch on every spare gate and tie"
+if {$patch_path eq ""} {
+    verdict touch "dont_touch on every spare gate and tie"
+} else {
+    verdict touch "dont_touch on every unused spare, the flops among them, and on every tie"
+}
 verdict placed "every spare cell placed"
 
 # used spares: each pin on the net of the list, or open where the list leaves the net empty

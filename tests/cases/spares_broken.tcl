@@ -1,6 +1,7 @@
 # openroad -exit -no_init tests/cases/spares_broken.tcl, with DST_ODB (a database with spare
 # groups), DST_BAD_ODB (the output) and DST_EDIT: untie opens input A of the first group's
-# nand2_0, remove deletes its xor2, keepout moves the whole group into the keep-out
+# nand2_0, remove deletes its xor2, keepout moves the whole group into the keep-out, free
+# lifts dont_touch from its flop
 read_db $::env(DST_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,6 +38,12 @@ switch $::env(DST_EDIT) {
         set held [lsearch -all -inline -not -exact $held $gate]
         odb::dbInst_destroy $gate
         puts "remove: spare_${group}_xor2 deleted"
+    }
+    free {
+        set flop [$block findInst spare_${group}_dff]
+        $flop setDoNotTouch 0
+        set held [lsearch -all -inline -not -exact $held $flop]
+        puts "free: spare_${group}_dff no longer dont_touch"
     }
     keepout {
         # one row 50 um inside the keep-out corner, cells side by side
