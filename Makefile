@@ -341,6 +341,9 @@ check-cases: check-scan $(CHECKS)/ir/activity/done finish $(VIEW)_pins.csv $(VIE
 	cd $(DST_ROOT) && ! $(PYTHON_EXE) scripts/check_kit_masters.py $(CHECKS)/cases/kit_masters_broken.gds \
 	    $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds > $(CHECKS)/cases/kit_masters_broken.log
 	grep -q '^FAIL sg13g2_IOPadIn: differs from sg13g2_io.gds on Metal1.drawing' $(CHECKS)/cases/kit_masters_broken.log
+	cd $(DST_ROOT) && ! $(PYTHON_EXE) tests/cases/kit_labels_moved.py $(BASE_BUILD)/final.gds $(CHECKS)/cases/kit_labels_moved.gds \
+	    $(KIT_MASTER_GDS) --top dst_chip > $(CHECKS)/cases/kit_labels_moved.log
+	grep -q '^FAIL RM_IHPSG13_2P_.*: drawn shapes differ after the edit' $(CHECKS)/cases/kit_labels_moved.log
 
 	cp rtl/dst_regs.v $(CHECKS)/cases/dst_regs_fffffe.v
 	patch $(CHECKS)/cases/dst_regs_fffffe.v tests/cases/regs_saturate_fffffe.patch

@@ -115,7 +115,10 @@ patch finish: $(DST_BUILD)/final.odb
 gds: $(DST_BUILD)/final.gds
 
 # Stream out, then seal ring and fill as the base had them; the fill on Activ and GatPoly
-# is the base's own, and the metal fill is made again around the new wires
+# is the base's own, and the metal fill is made again around the new wires. The stream-out
+# merges same-named subcells of the two 2P SRAM files, which gives each 2P master 256
+# Metal2 labels that its kit cell lacks; kit_labels.py gives those masters their own copies
+# of the merged cells with the kit's labels and fails if any drawn shape changes
 KLAYOUT ?= klayout
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 dst_outline = $(shell sed -n 's/^export $(1) *= *//p' $(DST_BUILD)/outline.mk)
@@ -123,7 +126,7 @@ KEEPOUT_UM ?= $(shell sed -n 's/^export KEEPOUT_UM *= *//p' $(DST_ROOT)/flow/con
 SEAL_FILL_SETTINGS = -rd keepout=$(KEEPOUT_UM) -rd core="$(call dst_outline,CORE_AREA)" \
     -rd die="$(call dst_outline,DIE_AREA)"
 GDS_INPUTS = $(DST_BUILD)/final.odb $(DST_BUILD)/final.def $(BASE_BUILD)/final.gds $(DST_ROOT)/flow/config.mk \
-    $(DST_ROOT)/scripts/seal_fill.py
+    $(DST_ROOT)/scripts/seal_fill.py $(DST_ROOT)/scripts/kit_labels.py $(DST_ROOT)/scripts/gds_digest.py $(KIT_MASTER_GDS)
 
 $(DST_BUILD)/gds.hash: $(DST_BUILD)/final.odb dst-force
 	$(call backend_hash,$(GDS_INPUTS),$(SEAL_FILL_SETTINGS))
@@ -135,4 +138,6 @@ $(DST_BUILD)/final.gds: $(DST_BUILD)/gds.hash
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(DST_ROOT)/scripts/seal_fill.py \
 	    -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$@.new -rd top=dst_chip -rd base=$(BASE_BUILD)/final.gds \
 	    $(SEAL_FILL_SETTINGS) > $(DST_BUILD)/seal_fill.log 2>&1 || (tail -20 $(DST_BUILD)/seal_fill.log; exit 1)
-	mv $@.new $@
+	cd $(DST_ROOT) && $(PYTHON_EXE) scripts/kit_labels.py $@.new $@.labelled.gds $(KIT_MASTER_GDS) --top dst_chip
+	rm $@.new
+	mv $@.labelled.gds $@
