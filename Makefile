@@ -44,9 +44,9 @@ ci-flow: check-floorplan early
 
 # the whole sign-off on the final database, with the project's own checks beside it on
 # four threads of their own; each runs whatever the other's verdict, and each miss stands
-# in signoff/pending
+# in signoff/pending. The kit master comparison comes first, with the views
 OWN_CHECKS = check-final check-routed check-spares check-decap check-revision check-keepout-gds check-ir check-scan \
-    check-reset check-mbist-faults check-bondout check-unit check-fingerprint check-gds-base check-kit-masters check-views
+    check-reset check-mbist-faults check-bondout check-unit check-fingerprint check-gds-base check-views
 OWN_CHECK_CORES = 4
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
@@ -105,7 +105,9 @@ check-views: views
 	    grep -h '^views\|^FAIL' $(CHECKS)/views_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
-# every pad and SRAM master of the chip GDS against the kit's GDS
+# every pad and SRAM master of the chip GDS against the kit's GDS, run by make views and so
+# ahead of sign-off
+views: check-kit-masters
 KIT_MASTER_GDS = $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds $(foreach m,$(VIEW_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 check-kit-masters: $(VIEW).gds
 	cd $(DST_ROOT) && $(PYTHON_EXE) scripts/check_kit_masters.py $(VIEW).gds $(KIT_MASTER_GDS) --top dst_chip
