@@ -649,6 +649,15 @@ place of the netlist view read -0.0138 ns of hold at the table RAM's ``B_ADDR[5]
 sign-off and the netlist view give +0.029 ns. Fill, decap, pad fillers, corners and bond
 pads are left out of it. The release 1.0 and 1.1 netlist views lack the diodes.
 
+The SRAM and pad masters in the GDS view carry the kit's drawn shapes and labels. In the
+release 1.2 GDS the two two-port SRAM masters each place their own copies of three kit
+cells (``RM_IHPSG13_2P_BLDRV_CORE``, ``RM_IHPSG13_2P_BLDRV`` and
+``RM_IHPSG13_2P_COLCTRL2``, renamed with ``_512x32`` or ``_1024x32``), because the two kit
+files define those cells differently under one name. The releases 1.0 and 1.1 GDS hold one
+merged cell of each, with 256 Metal2 labels in each two-port master that its kit cell
+lacks. A reader that replaces the masters by name from the kit's files gets the same
+drawn shapes either way.
+
 
 Sign-off state
 ==============

@@ -105,8 +105,11 @@ inputs on the net (a buf_4 alone left -0.0047 ns in the stage's own timing), bit
 710 and two SRAM inputs a buf_4 each.
 
 No instance was added, removed, moved or resized. Ten spares were taken; every other spare,
-the spare flops among them, stays tied with its output open. The spare flops are not
-dont_touch, as in 1.1, because the clock tree builder stops on a dont_touch flop.
+the spare flops among them, stays tied with its output open and dont_touch. The base leaves
+its 158 spare flops without dont_touch, because the clock tree builder stops on a
+dont_touch flop; no tree is built after the patch, so the patch step sets it on them
+(``FLW-0918 patch: 158 unused spare flops set dont_touch``), and check-spares, given the
+patch's list, holds every unused spare to it.
 
 Nets routed again
 -----------------
@@ -424,22 +427,40 @@ Kit masters
 ``scripts/check_kit_masters.py`` compares every pad and SRAM master of the chip GDS with the
 kit's GDS, geometry and labels. The comparison of release 1.1 was a script outside the
 repository that compared geometry only; it is now ``check-kit-masters`` in ``make
-signoff``. It fails on release 1.1 and on release 1.2 alike::
+signoff``. On release 1.1 and on the 1.2 working pass it failed::
 
     FAIL RM_IHPSG13_2P_1024x32_c2_bm_bist: differs from RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
       on Metal2.text (10/25) (256 labels the kit's cell lacks, 0 of its labels missing)
     FAIL RM_IHPSG13_2P_512x32_c2_bm_bist: (the same)
     check_kit_masters: FAIL 18 masters of dst_chip.gds against 5 kit files (196 s): 2 differ or are missing
 
-The two two-port SRAM GDS files of the kit define subcells of the same names with
-different content, and the stream-out reads every macro file into one layout, where
-same-named cells are merged, so such a cell holds both files' placements. The drawn
-geometry of all 18 masters is the kit's (an XOR of every layer gives no area), and the
-difference is duplicated shapes and 256 labels of ``RM_IHPSG13_2P_BLDRV_CORE`` that sit
-20 to 35 nm apart in the two files. A copy of the 1.1 GDS with the masters put back from
-the kit's files, each subcell under its own name, passed the check and had the same
-geometry on every layer; the flow does not do this, because it would change the cells of
-the 1.1 masks' GDS, and the check stays open (signoff/pending).
+The stream-out reads every macro file into one layout, where cells of the same name are
+merged. The two two-port SRAM files hold 88 cells of the same names, the two single-port
+files 72, and each single-port file shares 36 to 38 leaf cells with each two-port file.
+Their drawn shapes agree in every pair, but 24 of the two-port cells place via cells whose
+names differ between the files, so the merged cell places both sets, and
+``RM_IHPSG13_2P_BLDRV_CORE`` carries labels from both files that sit 20 to 35 nm apart.
+Each two-port master therefore held 256 Metal2 labels that its kit cell lacks, while an
+XOR of every layer gave no area.
+
+The GDS stage of release 1.2 mends the labels without touching a drawn shape.
+``scripts/kit_labels.py`` runs after seal ring and fill: each master whose merged cells
+need other labels gets its own copies of them (``RM_IHPSG13_2P_BLDRV_CORE_512x32`` and
+``_1024x32``, with ``BLDRV`` and ``COLCTRL2`` above it), with the labels that its kit file
+holds, and the merged originals go. It then reads its output back and fails if the drawn
+polygons of any master or of the top differ from its input; ``make check-cases`` moves one
+polygon of the first copy and sees it fail. The duplicated placements of the merged cells
+stay, since removing them would change the shapes below Metal1 of the 1.1 masks, and so do
+repeated copies of a kit label that differ only in text size or font (``TEXT.drawing`` is
+held by the base comparison). On the working build it reported::
+
+    RM_IHPSG13_2P_1024x32_c2_bm_bist: 3 subcells copied, 1 edited in place, 256 labels removed, 0 added
+    RM_IHPSG13_2P_512x32_c2_bm_bist: 3 subcells copied, 1 edited in place, 256 labels removed, 0 added
+    kit_labels: ok 18 masters of final.gds.new, 2 relabelled (80 s)
+
+after which check-kit-masters passed on all 18 masters, the base comparison listed
+``Metal2.text`` (512 labels removed) beside the metal and via masks of the patch, and the
+fingerprint check passed. Releases 1.0 and 1.1 keep the merged labels in their GDS.
 
 Not done, failed or not run
 ---------------------------

@@ -9,12 +9,12 @@ dst_chip,die_area_um2,1.06169e+07
 dst_chip,die_side_difference_um,0
 dst_chip,excepted_endpoints,2323
 dst_chip,exceptions,26
-dst_chip,hold_slack_ns,0.031807
+dst_chip,hold_slack_ns,0.020019
 dst_chip,max_delays_ns,5
 dst_chip,multicycles,6
 dst_chip,period_ns,9.8419
-dst_chip,power_mw,60.3188
-dst_chip,setup_slack_ns,0.664136
-dst_chip,synth_cells,109244
+dst_chip,power_mw,60.8752
+dst_chip,setup_slack_ns,0.533312
+dst_chip,synth_cells,109241
 dst_chip,timed_endpoints,118124
-dst_chip,wire_length_um,4.39174e+06
+dst_chip,wire_length_um,4.39375e+06
