@@ -28,10 +28,10 @@ SIGNOFF PASS (run record "Closure pass from a clean checkout"), and ``make check
 passes in the continuous integration. DR21 to DR25 are covered by the third clean pass
 of release 1.1, ``make signoff`` from a clean checkout of commit cbd10fc, which ended
 SIGNOFF PASS with every own check passing, and by the release run on that build (run
-record "Release 1.1"). DR26 to DR30 are covered by the working pass of release 1.2, ``make
-signoff`` at commit 4ae3678 on the rebuilt base, which ended SIGNOFF PASS with every own
-check but the kit master comparison passing (run record "Release 1.2"); a clean pass of
-release 1.2 has not been made.
+record "Release 1.1"). DR26 to DR30 are covered by the clean pass of release 1.2, ``make
+signoff`` from a clean checkout of commit 5e9a476, which built the base from commit
+7dff023 and ended SIGNOFF PASS with every own check passing, and by the release run on
+that build (run record "Release 1.2").
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +295,7 @@ release 1.2 has not been made.
        checks the hold at 0xFFFFFF, the clear by an accepted enable and by reset while
        saturated, and an error in the cycle of the clear. ``make signoff`` runs it. The
        chip testbench keeps the small count, its clear and the revision registers.
-     - ``check-unit`` in ``make signoff`` of the release 1.2 working pass, and two bad
+     - ``check-unit`` in ``make signoff`` of the release 1.2 clean pass, and two bad
        copies of the RTL (compare with 0xFFFFFE, saturation that blocks the clear) that
        it fails in ``make check-cases``
    * - DR27
@@ -307,7 +307,7 @@ release 1.2 has not been made.
        (``repair_antennas -jumper_only``) before detailed routing, and no diode is
        inserted.
      - ``signoff run`` antenna and frozen, and ``check-gds-base`` (every layer below Metal1
-       unchanged), in the release 1.2 working pass
+       unchanged), in the release 1.2 clean pass
    * - DR28
      - Neighbours rerouted. The incremental detailed route also moves neighbouring nets
        and clock trunks; in the first release 1.1 pass such a move pushed a net over its
@@ -319,7 +319,7 @@ release 1.2 has not been made.
        are taken back; the stage then compares every instance and every other wire with
        the base. No clock net is in the list.
      - ``signoff run`` frozen (clock tree, ``nets_rerouted`` against the patch's 32 nets),
-       slack and electrical in the release 1.2 working pass
+       slack and electrical in the release 1.2 clean pass
    * - DR29
      - The own checks of release 1.1 fail the revision by design: the tie-pair check
        holds each bit to its 1.1 cell, the spare check fails a spare whose input is off its
@@ -328,9 +328,9 @@ release 1.2 has not been made.
      - The tie-pair check reads each bit's value from the RTL. The spare check reads the
        patch's list of used spares and holds those to the patch's connections, and the
        rest to the 1.1 rules. The unit testbenches expect revision 2.
-     - ``check-revision``, ``check-spares`` and ``check-unit`` in the release 1.2 working
-       pass, with an RTL without IDCODE_VALUE and wrong and unknown spare lists among the
-       bad inputs of ``make check-cases``
+     - ``check-revision``, ``check-spares`` and ``check-unit`` in the release 1.2 clean
+       pass, with an RTL without IDCODE_VALUE, wrong and unknown spare lists and a spare
+       flop without dont_touch among the bad inputs of ``make check-cases``
    * - DR30
      - Fingerprint of a rebuild, not of the masks. No 1.1 GDS or database is committed,
        and no two full builds of one commit had been compared, so a fingerprint taken
@@ -340,6 +340,6 @@ release 1.2 has not been made.
        SHA-256 of that GDS. The base is rebuilt once and compared before patch work
        starts, and every rebuild of the base is compared again before the patch.
      - the comparison of the base rebuilt from commit 7dff023 with the fingerprint (all
-       302,282 instances and 64 layers equal), in ``make signoff`` of the working pass,
+       302,282 instances and 64 layers equal), in ``make signoff`` of the clean pass,
        with a database with one instance moved among the bad inputs of ``make
        check-cases``

@@ -684,12 +684,11 @@ that build. Its spare groups number 158 (2.15% of the cell area), so that every 
 a group within 150 um, and its decap cells 15,028.
 
 Release 1.2 is a metal-only revision of release 1.1 (revision 2), timed with the kit's own
-Liberty. ``make signoff`` in the working checkout at commit 4ae3678, on the 1.1 base rebuilt
-from its commit and equal to the fingerprint of the delivered 1.1 files, ended SIGNOFF PASS,
-and every own check passed but the kit master comparison, which fails on the SRAM labels
-described in the README and fails on release 1.1 as well; ``signoff run --release`` on
-that build also ended SIGNOFF PASS. Release 1.2 is not signed off: no clean pass was made,
-so its views are those of the working pass and not a release.
+Liberty. ``make signoff`` from a clean checkout of commit 5e9a476 built the 1.1 base from
+its commit, found it equal to the fingerprint of the delivered 1.1 files, applied the patch
+and ended SIGNOFF PASS with every own check passing. Release 1.2 is that build, judged
+again by ``signoff run --release`` at commit 81a9a01, which also ended SIGNOFF PASS. The views of release
+1.2 come from that build.
 
 These parts are not checked:
 

@@ -182,3 +182,14 @@ removes.
      - 0
      - 62,325 (outline count)
      - 1.707
+   * - :doc:`release_1_2`, clean pass
+     - 5e9a476, clean checkout, base built from 7dff023
+     - base, metal patch, relabelled GDS, views, full sign-off (SIGNOFF PASS), every own
+       check passing
+     - +0.533 (extracted, all modes, kit Liberty)
+     - 0.00
+     - +0.020
+     - 0
+     - 0
+     - 62,325 (outline count)
+     - 1.707

@@ -11,7 +11,8 @@ change.
 .. image:: release_1_2.png
    :width: 600
 
-The picture is the revised database of the working pass: the spares that the patch took in
+The picture is the revised database of the clean pass (the same picture, byte for byte,
+as that of the working pass): the spares that the patch took in
 yellow, its new wires in blue (drawn wider than they are), other spare cells in magenta,
 decap in cyan, scan flops in orange, other cells in black, plain fill left out.
 release_1_2_region.png shows the region of the patch and release_1_2_counter.png the
@@ -156,6 +157,65 @@ Four attempts before this one failed, and each showed something the method needs
   ended with no violation.
 * Pieces of the old wires kept at moved pins made matters worse (nine violations) and were
   dropped.
+
+Clean pass
+----------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a fresh clone of commit 5e9a476,
+with an empty build folder and an empty HOME, took 146 minutes. It built the base from an
+archive of commit 7dff023 (92 minutes), compared it with the fingerprint (all 302,282
+instances and all 64 layers the same), applied the patch (the same 32 nets, 5,073 um of
+wire and 307 vias, no violation), wrote the GDS with the relabelled two-port masters, the
+views and the new RTL's synthesis, and ran ``signoff run`` with the own checks beside it.
+It ended::
+
+    PASS  frozen       4 of 4 items passed, 287 s
+    PASS  slack        72 of 72 items passed, 275 s
+    PASS  lvs          28 of 28 items passed, 2065 s
+    PASS  drc          3 of 3 items passed, 2504 s
+    PASS  goals        13 of 13 items passed, 0 s
+    SIGNOFF PASS dst_chip: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The record check does not apply in a run that renews runs/signoff.csv. Every own check
+passed, the kit master comparison among them::
+
+    ok   dont_touch on every unused spare, the flops among them, and on every tie
+    ok   used spares: 10 cells, each pin as .../patch_spares.csv lists it (10 of them dont_touch)
+    check_kit_masters: ok 18 masters of dst_chip.gds against 5 kit files (149 s): all the same as the kit's
+    compare_gds: ok final.gds against final.gds (dst_chip): masks that differ: Metal1, Metal2,
+      Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
+
+Its figures are those of the working pass below: setup +0.533 ns, hold +0.020 ns, 37 of 37
+electrical items, power 60.88 mW, IR drop at 1.25 times of 1.025%, 0.788% and 1.223% on
+VDD (func, shift, mbist) and 0.932% at most on VSS, hold buffers 4.97%, scan-data wire
+6.88% and 4,393,753 um of routed wire. The pictures drawn from its database by ``make
+patch-picture`` are byte for byte those committed from the working pass.
+
+Three earlier clean passes of this session were stopped by hand: at e2da043 after 30
+minutes, when the spare flops were to be made dont_touch; at c3915b3 in its base, once the
+pass with the mended labels was under way and the mended GDS of the working build had
+passed sign-off's LVS (28 of 28); and a first pass with that change after 3 minutes,
+because its GDS step named an output without the ``.gds`` ending, which KLayout cannot
+write, as the working build had shown.
+
+Release run
+-----------
+
+``signoff run signoff/dst_chip.toml --release -j 8`` on the clean pass's build, at commit
+81a9a01, which adds runs/signoff.csv from that build, the records and the Makefile change
+that makes ``make views`` run the kit master comparison, took 41 minutes beside ``make
+check-cases`` and ended::
+
+    PASS  frozen       4 of 4 items passed, 314 s
+    PASS  slack        72 of 72 items passed, 254 s
+    PASS  drc          3 of 3 items passed, 2465 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dst_chip: 31 passed; not applicable: rebuilt, levels, faults
+
+``make views`` at the same commit then found every view up to date and passed the kit
+master comparison (``check_kit_masters: ok 18 masters of dst_chip.gds against 5 kit files
+(148 s): all the same as the kit's``). Release 1.2 is that build.
 
 Working pass
 ------------
@@ -364,7 +424,15 @@ belongs on the build of a clean pass.
 Bad inputs
 ----------
 
-``make check-cases`` on the working build at commit 3732eb4 ended without error in 32
+``make check-cases`` on the clean pass's build at commit 81a9a01 ended without error in 28
+minutes, beside the release run. Two cases are new since the working pass: a spare flop
+without dont_touch, on which check-spares fails (``FAIL dont_touch on every unused spare,
+the flops among them, and on every tie: spare_0_dff``), and the relabelling with one
+polygon of its first copy moved, on which ``scripts/kit_labels.py`` fails (``FAIL
+RM_IHPSG13_2P_1024x32_c2_bm_bist: drawn shapes differ after the edit``) and removes its
+output.
+
+Before that, ``make check-cases`` on the working build at commit 3732eb4 ended without error in 32
 minutes: every own check failed on its bad input with the message its case looks for,
 the release 1.1 cases and the new ones alike. The new ones are a database with one tie
 cell moved (fingerprint), a GDS with one cell moved and one with an Activ fill shape
@@ -414,6 +482,9 @@ are compared at device level (``make kit-lvs-blackbox``).
      - mismatch, naming the two hold buffers on those nets
    * - release 1.2 (the views of the working pass)
      - 57 min on one core, 3.59 GB, beside the sign-off run
+     - netlists match
+   * - release 1.2 (the views of the clean pass, at 81a9a01)
+     - 40 min on one core, 3.60 GB, beside the release run
      - netlists match
 
 What it leaves out: the inside of the pads (Metal1 of the pad ring is dropped from the
@@ -465,15 +536,12 @@ fingerprint check passed. Releases 1.0 and 1.1 keep the merged labels in their G
 Not done, failed or not run
 ---------------------------
 
-* The clean pass that the release asks for was not made. ``make signoff
-  SIGNOFF_ARGS=--record`` was started on a fresh clone with an empty build folder and an
-  empty HOME at 512f2d9, to build the base from commit 7dff023, check its fingerprint,
-  patch and sign off. Its first invocation stopped on a missing variable of the views
-  (fixed at 4ae3678) while the base was still building, and it was stopped by hand in the
-  base's ECO stage, because it could not end in the time left. runs/signoff.csv therefore
-  still holds the figures of release 1.1, and release 1.2 has no release commit; the
-  release run was made on the working build only.
-* check-kit-masters fails, on 1.1 and 1.2 alike (section Kit masters).
-* The metal fill is made again on every metal layer, not only near the new wires.
-* The spare flops are not dont_touch (section Patch).
+* The metal fill is made again on every metal layer, not only near the new wires, so every
+  metal fill mask changes.
+* The merged SRAM cells keep their duplicated placements of identical via and leaf cells,
+  and labels that repeat a kit label in another size or font stay (section Kit masters).
+  Releases 1.0 and 1.1 keep the 256 extra labels in each two-port master.
 * The kit's extra DRC rules are left out, as at releases 1.0 and 1.1.
+* Releases 1.0 and 1.1 were not rebuilt at their own commits after this change. The clean
+  pass built release 1.1's final database and GDS from its commit and found them equal to
+  the fingerprint; release 1.0 was not built again.

@@ -30,13 +30,12 @@ the revision is 2 (IDCODE 0x2D570001, ID 0x0D570101), and the standard cells and
 timed with the kit's own Liberty, whose hold misses on the 1.1 base are mended in the same
 metal change. Ten spare gates were taken, three revision bits moved within their tie pairs,
 and 32 nets routed again with every other wire held; no instance and no layer below Metal1
-changed. `make signoff` at commit 4ae3678, in the working checkout on the base rebuilt
-from commit 7dff023 and found equal to the fingerprint of the delivered 1.1 files, ended
-SIGNOFF PASS with the kit's Liberty, and every own check passed but the new kit master
-comparison, which fails on release 1.1 as well (runs/release_1_2.rst). `signoff run
---release` on that build ended SIGNOFF PASS as well. Release 1.2 is not signed off: the
-clean pass from an empty build folder, on which the release run must be made, was started
-but not finished.
+changed. `make signoff` from a clean checkout of 5e9a476 with an empty build folder built
+the base from commit 7dff023, found it equal to the fingerprint of the delivered 1.1
+files, applied the patch and ended SIGNOFF PASS with the kit's Liberty, and every one of
+the project's own checks passed (runs/release_1_2.rst). Release 1.2 is that build:
+`signoff run --release` on it, at commit 81a9a01, also ended SIGNOFF PASS, and `make views`
+found its hand-off views up to date and their SRAM and pad masters equal to the kit's.
 
 ![layout](runs/release_1_2.png)
 
@@ -50,7 +49,7 @@ cells in magenta, decap in cyan.
 |---|---|---|---|---|
 | 1.0 | c9fa8ba (build of 2aa7b25) | SIGNOFF PASS | "Release 1.0", runs/release_1_0.rst | `git checkout c9fa8ba`, then `make signoff` |
 | 1.1 | 7dff023 (build of cbd10fc) | SIGNOFF PASS | "Release 1.1", runs/release_1_1.rst | `git checkout 7dff023`, then `make signoff` |
-| 1.2 | none yet (working pass at 4ae3678) | SIGNOFF PASS in the working pass, and `--release` on its build; no clean pass | "Release 1.2", runs/release_1_2.rst | `make signoff` on a checkout that holds commit 7dff023: it builds the base from that commit, checks its fingerprint and applies the patch |
+| 1.2 | 81a9a01 (build of 5e9a476) | SIGNOFF PASS | "Release 1.2", runs/release_1_2.rst | `git checkout 81a9a01`, then `make signoff`, on a full clone: it builds the base from commit 7dff023, checks its fingerprint and applies the patch |
 
 The closure pass built 2aa7b25, and release 1.0 is that build judged again at c9fa8ba.
 The commits in between change no input of a flow stage. `git diff 2aa7b25 c9fa8ba --stat`
@@ -66,17 +65,22 @@ Release 1.1 is the build of cbd10fc judged again at 7dff023, which adds only
 runs/signoff.csv from that build and the layout picture (`git diff cbd10fc 7dff023
 --stat`). Check out 7dff023, so that the record check compares with the 1.1 figures.
 
+Release 1.2 is the build of 5e9a476 judged again at 81a9a01. In between come
+runs/signoff.csv from that build, the run records and notes, and one Makefile change that
+makes `make views` run the kit master comparison ahead of sign-off instead of beside it;
+no input of a flow stage changes (`git diff 5e9a476 81a9a01 --stat`).
+
 ## Targets and results
 
 The release 1.0 column comes from the closure pass, `make signoff NUM_CORES=8` on a clean
 checkout of 2aa7b25, which the release run on the same build repeated. The release 1.1
 column comes from the third clean pass of the release 1.1 base, `make signoff` on a clean
-checkout of cbd10fc (runs/release_1_1.rst). The release 1.2 column comes from the working
-pass, `make signoff NUM_CORES=6` at 4ae3678 in the working checkout, timed with the kit's
-own Liberty (runs/release_1_2.rst); it is not a clean pass. "signoff"
-means `signoff run signoff/dst_chip.toml`; the other checks are the project's own.
+checkout of cbd10fc (runs/release_1_1.rst). The release 1.2 column comes from the clean
+pass of release 1.2, `make signoff NUM_CORES=8` on a clean checkout of 5e9a476, timed with
+the kit's own Liberty (runs/release_1_2.rst). "signoff" means `signoff run
+signoff/dst_chip.toml`; the other checks are the project's own.
 
-| target | limit | release 1.0 (2aa7b25), signed off | release 1.1 (cbd10fc), signed off | release 1.2 (4ae3678), working pass, not signed off | check |
+| target | limit | release 1.0 (2aa7b25), signed off | release 1.1 (cbd10fc), signed off | release 1.2 (5e9a476), signed off | check |
 |---|---|---|---|---|---|
 | core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.662 ns (slow), hold +0.032 ns (fast) | setup +0.664 ns (slow), hold +0.032 ns (fast) | setup +0.533 ns (slow), hold +0.020 ns (fast), kit Liberty | signoff slack |
 | frame processing (`frame_cycles`) | under 1,000,000 cycles | 758,881 | 758,881 | 758,881 | bench, workload |
@@ -98,7 +102,7 @@ means `signoff run signoff/dst_chip.toml`; the other checks are the project's ow
 | slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items | 37 of 37 items | 37 of 37 items | signoff electrical |
 | parasitics on every loaded net | all | all | all | all | signoff parasitics |
 | DRC and LVS | clean | 0 DRC markers (main rules and density), LVS 28 of 28 | 0 DRC markers (main rules and density), LVS 28 of 28 | 0 DRC markers (main rules and density), LVS 28 of 28; kit LVS deck with black-box SRAMs and pads: match | signoff drc, lvs |
-| spare groups | about 120, about 1.5% of cell area, every cell within about 150 um | none | 158 groups, 2.15%, farthest cell 141.3 um | 158 groups; ten spares taken by the patch, the rest tied and open | check-spares |
+| spare groups | about 120, about 1.5% of cell area, every cell within about 150 um | none | 158 groups, 2.15%, farthest cell 141.3 um | 158 groups; ten spares taken by the patch, the rest tied, open and dont_touch | check-spares |
 | revision bits | twelve tie pairs, values of 1.0 | none | twelve pairs side by side, IDCODE 0x1D570001 and ID 0x0D570100 | IDCODE 0x2D570001 and ID 0x0D570101, bits 28, 29 and ID 0 moved within their pairs | check-revision; signoff bench and gatesim |
 | decap | kept to the final database | none | 15,028 cells, 154,583 um2, 0.561 nF, all kept | 15,028 cells, all kept | check-decap |
 | bond-out | that of release 1.0 | | 72 pads with the cell, function and bond-pad centre of 1.0 | that of 1.0 | check-bondout |
@@ -148,30 +152,30 @@ area, against about 120 and 1.5% in the plan, because the reach of 150 um is hel
 row of the core: the clock tree and hold repair put cells into rows that are empty at
 global placement, and the second pass failed on such cells.
 
-Closed for release 1.2 (runs/release_1_2.rst), each in the working pass and not yet in a
-clean pass: the fingerprint of the delivered 1.1 files and a rebuild of the 1.1 base from
-its commit that matches it; the kit's Liberty timing of 1.1 (four hold misses, which the
-patch mends); the specification, RTL and testbench change, with the register block's unit
-testbench for the saturation; the patch script, its routing with every other net held,
-and the GDS with only metal and via masks changed; `signoff run` with the kit's Liberty
-and a `[frozen]` table against the base, SIGNOFF PASS; the own checks made or changed for
-it (fingerprint, GDS comparison, revision from the RTL, spares against the patch's list,
-unit testbenches, views read back), each seen to fail on a bad input; the kit's LVS deck
-with the SRAMs and pads as black boxes, matching on the 1.1 and the 1.2 views.
+Closed for release 1.2 (runs/release_1_2.rst): the fingerprint of the delivered 1.1 files
+and a rebuild of the 1.1 base from its commit that matches it; the kit's Liberty timing of
+1.1 (four hold misses, which the patch mends); the specification, RTL and testbench
+change, with the register block's unit testbench for the saturation; the patch script,
+with every unused spare, the spare flops among them, left tied, open and dont_touch; its
+routing with every other net held; the GDS with only metal and via masks changed and the
+two-port SRAM masters carrying the kit's labels; `signoff run` with the kit's Liberty and
+a `[frozen]` table against the base; the own checks made or changed for it (fingerprint,
+GDS comparison, kit masters, revision from the RTL, spares against the patch's list, unit
+testbenches, views read back), each seen to fail on a bad input; and one clean `make
+signoff` of 5e9a476 to SIGNOFF PASS with every own check passing. The kit's LVS deck, with
+the SRAMs and pads as black boxes, matched on the 1.1 views and on the release 1.2 views.
 
 Open for release 1.2:
-- no clean pass (started, stopped for time, runs/release_1_2.rst says where), so
-  runs/signoff.csv holds the 1.1 figures and 1.2 has no release commit; the release run
-  was made on the working build only;
-- `check-kit-masters` fails, on 1.1 as well: the two two-port SRAM masters carry 256
-  Metal2 labels each that the kit's cells lack, from same-named subcells of the two kit
-  files merged at stream-out; their drawn geometry is the kit's (signoff/pending);
 - the kit's LVS deck judges the standard cells and decap only; the pads and SRAMs are
-  black boxes, whose insides it cannot take as the kit ships them.
+  black boxes, whose insides it cannot take as the kit ships them;
+- the metal fill is made again over the whole die, not only near the new wires, so every
+  metal fill mask changes;
+- the merged SRAM cells keep their duplicated placements of identical via and leaf cells
+  from the two files of each pair (they change no drawn area), and releases 1.0 and 1.1
+  keep the 256 extra labels in each two-port master.
 
-Open: signoff/pending lists the kit master comparison, which fails on the releases
-already made too; the release runs of 1.0 and 1.1 both passed. These were not run or are
-not judged:
+Open: signoff/pending is empty; the release runs of 1.0, 1.1 and 1.2 passed. These were
+not run or are not judged:
 - the kit's extra DRC rules, which sign-off leaves out of a design of over 10,000 cells,
   as at a release (one part of them ran over an hour on this die);
 - the fault test counts for the mutant bar only outside a release, because sign-off
@@ -237,7 +241,7 @@ and ffmpeg (Debian package) for the model check.
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make base` | release 1.1's base, built by 1.1's own Makefile from an archive of commit 7dff023 in build/base/src (needs that commit in the checkout) |
 | `make patch`, `make gds` | the fingerprint check of the base, the metal patch (edits, routing with every other net held, splice, extraction) and the GDS with the base's Activ and GatPoly fill |
-| `make views` | all of the above and the hand-off views |
+| `make views` | all of the above and the hand-off views, whose SRAM and pad masters are compared with the kit's GDS |
 | `make signoff` | all of the above and the new RTL through the base's synthesis, `signoff run` on the patched database, then the project's own checks |
 | `make check-views` | the views read back in the four modes at three corners with the Liberty of sign-off |
 | `make patch-picture` | the pictures of the patch for runs/ and the README |
@@ -256,8 +260,10 @@ checkout of 2aa7b25 at eight threads (109 minutes to the views, then `signoff ru
 50 minutes with the project's own checks beside it on four threads of their own).
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv from such a run. The release
 1.1 pass of cbd10fc took 2 hours 32 minutes (95 minutes to the views) beside another run
-of eight threads for its first half hour. For release 1.2 the base alone took 103 minutes
-at eight threads from an empty folder; on a built base, `make signoff NUM_CORES=6` took 5
-minutes for the patch and about 75 for the rest. `make ci` took 24 minutes on a clean
-checkout of 3732eb4, which builds the base to its placement, beside other runs. `make views` writes the hand-off
-views listed in the integration notes, section Hand-off views.
+of eight threads for its first half hour. The release 1.2 pass of 5e9a476 took 2 hours 26
+minutes at eight threads from an empty build folder: 92 minutes for the base, 4 for the
+patch, 5 for the GDS, 3 for the views and synthesis, and 42 for `signoff run` with the own
+checks beside it. `make ci`, which builds the base to its placement, took 22 minutes on a
+clean checkout of 5e9a476 at six threads beside the clean pass. `make views` writes the
+hand-off views listed in the integration notes, section Hand-off views, and compares their
+SRAM and pad masters with the kit's GDS.
