@@ -191,7 +191,7 @@ VDD (func, shift, mbist) and 0.932% at most on VSS, hold buffers 4.97%, scan-dat
 6.88% and 4,393,753 um of routed wire. The pictures drawn from its database by ``make
 patch-picture`` are byte for byte those committed from the working pass.
 
-Three earlier clean passes of this session were stopped by hand: at e2da043 after 30
+Three earlier clean passes of 1.2 were stopped by hand: at e2da043 after 30
 minutes, when the spare flops were to be made dont_touch; at c3915b3 in its base, once the
 pass with the mended labels was under way and the mended GDS of the working build had
 passed sign-off's LVS (28 of 28); and a first pass with that change after 3 minutes,
