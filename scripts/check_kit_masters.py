@@ -6,7 +6,6 @@ usage: $PYTHON_EXE scripts/check_kit_masters.py GDS KIT.gds... [--top dst_chip]
 
 import argparse
 import os
-import re
 import sys
 import time
 from pathlib import Path
@@ -14,9 +13,6 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gds_digest  # noqa: E402
 from gds_digest import db, fail  # noqa: E402
-
-# masters that come from the kit and nowhere else
-KIT_MASTERS = re.compile(r"^(RM_IHPSG13_\w+|sg13g2_IOPad\w+|sg13g2_Corner|sg13g2_Filler\d+)$")
 
 
 def differences(chip, chip_cell, kit, kit_cell, names, store):
@@ -76,17 +72,7 @@ def main():
     names = gds_digest.layer_names(properties)
 
     started = time.time()
-    for path in options.kits:
-        if not path.exists():
-            fail(f"no kit GDS {path}")
-    chip = gds_digest.read_layout(options.gds)
-    top = chip.cell(options.top)
-    if top is None:
-        fail(f"no cell {options.top} in {options.gds}")
-    kits = [(path, gds_digest.read_layout(path)) for path in options.kits]
-    for path, kit in kits:
-        if abs(kit.dbu - chip.dbu) > 1e-12:
-            fail(f"database unit {kit.dbu} um in {path.name}, {chip.dbu} um in {options.gds.name}")
+    chip, top, kits = gds_digest.read_chip_and_kits(options.gds, options.top, options.kits)
 
     # masters the top cell places, each against the first kit file that holds it
     store = db.DeepShapeStore()
@@ -97,7 +83,7 @@ def main():
     for name in masters:
         source = next(((path, kit) for path, kit in kits if kit.cell(name) is not None), None)
         if source is None:
-            if KIT_MASTERS.match(name):
+            if gds_digest.KIT_MASTERS.match(name):
                 failures.append(f"{name}: placed in {options.top}, in none of the kit files given")
             continue
         path, kit = source

@@ -1,6 +1,7 @@
 """Layer digests of a GDS that hold for the geometry alone, whatever the file's dates, the
 order of its shapes or the names of its cells, for scripts/fingerprint.py and
-scripts/compare_gds.py, and the GDS reading of those and scripts/check_kit_masters.py.
+scripts/compare_gds.py, and the GDS reading of those, scripts/check_kit_masters.py and
+scripts/kit_labels.py.
 """
 
 import hashlib
@@ -15,6 +16,9 @@ except ImportError:
 
 METALS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 VIAS = ("Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2")
+
+# masters that come from the kit and nowhere else
+KIT_MASTERS = re.compile(r"^(RM_IHPSG13_\w+|sg13g2_IOPad\w+|sg13g2_Corner|sg13g2_Filler\d+)$")
 
 
 def fail(message):
@@ -31,6 +35,22 @@ def read_layout(path):
     except RuntimeError as error:
         fail(f"cannot read {path}: {error}")
     return layout
+
+
+def read_chip_and_kits(gds, top_name, kit_paths):
+    """The chip's layout and top cell, and each kit file with its layout, in one database unit."""
+    for path in kit_paths:
+        if not path.exists():
+            fail(f"no kit GDS {path}")
+    chip = read_layout(gds)
+    top = chip.cell(top_name)
+    if top is None:
+        fail(f"no cell {top_name} in {gds}")
+    kits = [(path, read_layout(path)) for path in kit_paths]
+    for path, kit in kits:
+        if abs(kit.dbu - chip.dbu) > 1e-12:
+            fail(f"database unit {kit.dbu} um in {path.name}, {chip.dbu} um in {gds.name}")
+    return chip, top, kits
 
 
 def layer_names(path):

@@ -11,8 +11,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gds_digest  # noqa: E402
 from gds_digest import db, fail  # noqa: E402
 
-KIT_MASTERS = re.compile(r"^(RM_IHPSG13_\w+|sg13g2_IOPad\w+|sg13g2_Corner|sg13g2_Filler\d+)$")
-
 
 def own_labels(layout, cell):
     """The cell's own texts by layer, datatype, string and placement. Size, font and alignment
@@ -80,17 +78,7 @@ def main():
     options = parser.parse_args()
 
     started = time.time()
-    for path in options.kits:
-        if not path.exists():
-            fail(f"no kit GDS {path}")
-    chip = gds_digest.read_layout(options.gds)
-    top = chip.cell(options.top)
-    if top is None:
-        fail(f"no cell {options.top} in {options.gds}")
-    kits = [(path, gds_digest.read_layout(path)) for path in options.kits]
-    for path, kit in kits:
-        if abs(kit.dbu - chip.dbu) > 1e-12:
-            fail(f"database unit {kit.dbu} um in {path.name}, {chip.dbu} um in {options.gds.name}")
+    chip, top, kits = gds_digest.read_chip_and_kits(options.gds, options.top, options.kits)
     tops = sorted(cell.name for cell in chip.top_cells())
 
     # masters the top cell places, each against the first kit file that holds it
@@ -99,7 +87,7 @@ def main():
         source = next((kit for path, kit in kits if kit.cell(name) is not None), None)
         if source is not None:
             masters[name] = source
-        elif KIT_MASTERS.match(name):
+        elif gds_digest.KIT_MASTERS.match(name):
             fail(f"{name}: placed in {options.top}, in none of the kit files given")
     if not masters:
         fail(f"no kit master placed in {options.top} of {options.gds.name}")
