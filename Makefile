@@ -6,12 +6,12 @@ CONFIG := signoff/dst_chip.toml
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all ci ci-flow bench early check-floorplan cases check-model unit picture patch-picture clean signoff
+.PHONY: all ci ci-flow bench early check-floorplan cases check-model unit picture clean signoff fingerprint
 
 all: views
 
 include flow/flow.mk
-include flow/revision.mk
+include flow/backend.mk
 include flow/views.mk
 
 # model and test cases
@@ -28,13 +28,11 @@ bench:
 unit:
 	tests/unit/run.sh build/unit
 
-# the placement is the base's, so the early checks and the floorplan check read it
-early: base-place
-	$(SIGNOFF) run $(CONFIG) --early $(BASE_BUILD)/place.odb -j $(NUM_CORES) --out build/signoff/early
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(NUM_CORES) --out build/signoff/early
 
-check-floorplan: base-place
-	cd $(DST_ROOT) && DST_ODB=$(BASE_BUILD)/place.odb DST_FLOORPLAN_ODB=$(BASE_BUILD)/floorplan.odb \
-	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+check-floorplan: place
+	$(CHECK_FLOORPLAN)
 
 # the bench and the flow run side by side
 ci: check-model
@@ -46,12 +44,12 @@ ci-flow: check-floorplan early
 # four threads of their own; each runs whatever the other's verdict, and each miss stands
 # in signoff/pending. The kit master comparison comes first, with the views
 OWN_CHECKS = check-final check-routed check-spares check-decap check-revision check-keepout-gds check-ir check-scan \
-    check-reset check-mbist-faults check-bondout check-unit check-fingerprint check-gds-base check-views
+    check-reset check-mbist-faults check-bondout check-unit check-views
 OWN_CHECK_CORES = 4
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 
-signoff: views $(DST_BUILD)/synth.v
+signoff: views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -j $(NUM_CORES) --out build/signoff/dst_chip > $(DST_BUILD)/signoff.log 2>&1 & pid=$$!; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) NUM_CORES=$(OWN_CHECK_CORES) || status=1; \
@@ -67,33 +65,28 @@ IR_MODELS = $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_VERIL
 CELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 .PHONY: check-final check-routed check-spares check-decap check-revision check-keepout-gds check-ir check-scan check-reset \
-    check-mbist-faults check-bondout check-cases check-unit check-fingerprint check-gds-base check-kit-masters check-views
+    check-mbist-faults check-bondout check-cases check-unit check-kit-masters check-views
 
 check-final: finish
-	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_FLOORPLAN_ODB=$(BASE_BUILD)/floorplan.odb \
+	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_FLOORPLAN_ODB=$(DST_BUILD)/floorplan.odb \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 check-routed: finish
 	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb $(OPENROAD) -exit -no_init scripts/check_routed.tcl
 
-# the spares that the patch took are held to its list, the others stay tied and open
-PATCH_SPARES = $(DST_BUILD)/patch_spares.csv
 check-spares: finish
-	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_PATCH_SPARES=$(PATCH_SPARES) \
-	    $(OPENROAD) -exit -no_init scripts/check_spares.tcl
+	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb $(OPENROAD) -exit -no_init scripts/check_spares.tcl
 
 # the unit testbenches, the register block's saturation among them
 check-unit:
 	tests/unit/run.sh $(CHECKS)/unit
 
-# every instance of release 1.1 unchanged in the revised database and GDS, metal and vias aside
-check-fingerprint: finish gds
-	cd $(DST_ROOT) && OPENROAD=$(OPENROAD) $(PYTHON_EXE) scripts/fingerprint.py --compare $(BASE_FINGERPRINT) \
-	    --metal-revision --odb $(DST_BUILD)/final.odb --gds $(DST_BUILD)/final.gds
-
-# the base GDS against the revised one, layer by layer
-check-gds-base: gds
-	cd $(DST_ROOT) && $(PYTHON_EXE) scripts/compare_gds.py $(BASE_BUILD)/final.gds $(DST_BUILD)/final.gds --top dst_chip
+# the fingerprint of this build, taken for a later metal-only revision to start from
+FINGERPRINT = $(VIEWS_DIR)/dst_chip_fingerprint.txt
+fingerprint: $(FINGERPRINT)
+$(FINGERPRINT): $(DST_BUILD)/final.odb $(DST_BUILD)/final.gds
+	cd $(DST_ROOT) && OPENROAD=$(OPENROAD) $(PYTHON_EXE) scripts/fingerprint.py --write $@ \
+	    --odb $(DST_BUILD)/final.odb --gds $(DST_BUILD)/final.gds
 
 # the views read back in every mode at every corner with the Liberty of sign-off: setup
 # at the slow corner and hold at the fast one not negative, the Liberty and LEF readable
@@ -114,7 +107,7 @@ check-kit-masters: $(VIEW).gds
 
 # every decap cell of the placement still in the final database
 check-decap: finish
-	cd $(DST_ROOT) && DST_PLACED_ODB=$(BASE_BUILD)/place.odb DST_ODB=$(DST_BUILD)/final.odb \
+	cd $(DST_ROOT) && DST_PLACED_ODB=$(DST_BUILD)/place.odb DST_ODB=$(DST_BUILD)/final.odb \
 	    $(OPENROAD) -exit -no_init scripts/check_decap.tcl
 
 # every metal-programmable bit a tie pair side by side, one output connected
@@ -183,15 +176,15 @@ kit-lvs-blackbox: $(VIEW).gds $(VIEW)_lvs.cdl
 	    $(CHECKS)/kit_lvs_blackbox/run $(KIT_LVS_CORES) $(KIT_REF)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
 
 # each own check seen to fail on its bad input
-check-cases: check-scan $(CHECKS)/ir/activity/done finish $(VIEW)_pins.csv $(VIEW).gds
+check-cases: check-scan $(CHECKS)/ir/activity/done finish $(VIEW)_pins.csv $(VIEW).gds $(FINGERPRINT)
 	mkdir -p $(CHECKS)/cases
-	cd $(DST_ROOT) && DST_ODB=$(BASE_BUILD)/place.odb DST_BAD_ODB=$(CHECKS)/cases/rotated_macro.odb \
+	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/place.odb DST_BAD_ODB=$(CHECKS)/cases/rotated_macro.odb \
 	    $(OPENROAD) -exit -no_init tests/cases/floorplan_rotated_macro.tcl
-	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/rotated_macro.odb DST_FLOORPLAN_ODB=$(BASE_BUILD)/floorplan.odb \
+	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/rotated_macro.odb DST_FLOORPLAN_ODB=$(DST_BUILD)/floorplan.odb \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
-	cd $(DST_ROOT) && DST_ODB=$(BASE_BUILD)/place.odb DST_BAD_ODB=$(CHECKS)/cases/moved_outline.odb \
+	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/place.odb DST_BAD_ODB=$(CHECKS)/cases/moved_outline.odb \
 	    $(OPENROAD) -exit -no_init tests/cases/floorplan_moved_outline.tcl
-	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/moved_outline.odb DST_FLOORPLAN_ODB=$(BASE_BUILD)/floorplan.odb \
+	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/moved_outline.odb DST_FLOORPLAN_ODB=$(DST_BUILD)/floorplan.odb \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(CHECKS)/cases/moved_outline.log
 	grep -q '^FAIL die area .* differs from the fixed outline' $(CHECKS)/cases/moved_outline.log
 	cd $(DST_ROOT) && ! $(PYTHON_EXE) scripts/check_keepout_gds.py tests/cases/keepout_metal1.gds --core "0 0 1000 1000" --keepout 250
@@ -206,13 +199,13 @@ check-cases: check-scan $(CHECKS)/ir/activity/done finish $(VIEW)_pins.csv $(VIE
 	    $(CHECKS)/cases/kit_lvs/swapped.cdl $(CHECKS)/cases/kit_lvs/swapped 1 $(KIT_REF)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
 	    > $(CHECKS)/cases/kit_lvs/swapped.log
 	grep -q "^FAIL LVS, see" $(CHECKS)/cases/kit_lvs/swapped.log
-	cd $(DST_ROOT) && ! DST_ODB=$(BASE_BUILD)/place.odb $(OPENROAD) -exit -no_init scripts/check_routed.tcl
-	cd $(DST_ROOT) && DST_ODB=$(BASE_BUILD)/route.odb DST_BAD_ODB=$(CHECKS)/cases/hold_flood.odb \
+	cd $(DST_ROOT) && ! DST_ODB=$(DST_BUILD)/place.odb $(OPENROAD) -exit -no_init scripts/check_routed.tcl
+	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/route.odb DST_BAD_ODB=$(CHECKS)/cases/hold_flood.odb \
 	    $(OPENROAD) -exit -no_init tests/cases/routed_hold_flood.tcl
 	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/hold_flood.odb $(OPENROAD) -exit -no_init scripts/check_routed.tcl
 	cd $(DST_ROOT) && DST_BAD_ODB=$(CHECKS)/cases/scan_branch.odb $(OPENROAD) -exit -no_init tests/cases/routed_scan_branch.tcl
 	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/scan_branch.odb $(OPENROAD) -exit -no_init scripts/check_routed.tcl
-	cd $(DST_ROOT) && ! DST_ODB=$(BASE_BUILD)/floorplan.odb $(OPENROAD) -exit -no_init scripts/check_spares.tcl \
+	cd $(DST_ROOT) && ! DST_ODB=$(DST_BUILD)/floorplan.odb $(OPENROAD) -exit -no_init scripts/check_spares.tcl \
 	    > $(CHECKS)/cases/spares_none.log
 	grep -q '^FAIL no spare groups' $(CHECKS)/cases/spares_none.log
 	cd $(DST_ROOT) && for edit in untie remove keepout; do \
@@ -234,7 +227,7 @@ check-cases: check-scan $(CHECKS)/ir/activity/done finish $(VIEW)_pins.csv $(VIE
 	grep -q '^FAIL u_core.u_regs.u_rev_id_3: tiehi drives 1 pins and tielo 0' $(CHECKS)/cases/revision_reconnected.log
 	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_BAD_ODB=$(CHECKS)/cases/decap_removed.odb \
 	    $(OPENROAD) -exit -no_init tests/cases/decap_removed.tcl
-	cd $(DST_ROOT) && ! DST_PLACED_ODB=$(BASE_BUILD)/place.odb DST_ODB=$(CHECKS)/cases/decap_removed.odb \
+	cd $(DST_ROOT) && ! DST_PLACED_ODB=$(DST_BUILD)/place.odb DST_ODB=$(CHECKS)/cases/decap_removed.odb \
 	    $(OPENROAD) -exit -no_init scripts/check_decap.tcl > $(CHECKS)/cases/decap_removed.log
 	grep -q '^FAIL decap: 0 cells in the final database' $(CHECKS)/cases/decap_removed.log
 	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_BAD_ODB=$(CHECKS)/cases/scan_unchained.odb \
@@ -305,7 +298,7 @@ check-cases: check-scan $(CHECKS)/ir/activity/done finish $(VIEW)_pins.csv $(VIE
 	test ! -e $(CHECKS)/cases/spef_femtofarads.spef
 	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_BAD_ODB=$(CHECKS)/cases/fingerprint_moved.odb \
 	    $(OPENROAD) -exit -no_init tests/cases/fingerprint_moved.tcl
-	cd $(DST_ROOT) && ! OPENROAD=$(OPENROAD) $(PYTHON_EXE) scripts/fingerprint.py --compare $(BASE_FINGERPRINT) --metal-revision \
+	cd $(DST_ROOT) && ! OPENROAD=$(OPENROAD) $(PYTHON_EXE) scripts/fingerprint.py --compare $(FINGERPRINT) --metal-revision \
 	    --odb $(CHECKS)/cases/fingerprint_moved.odb --gds $(VIEW).gds > $(CHECKS)/cases/fingerprint_moved.log
 	grep -q '^FAIL instance u_core.u_regs.u_rev_id_0.u_tiehi moved or turned' $(CHECKS)/cases/fingerprint_moved.log
 	cd $(DST_ROOT) && for edit in moved fill; do \
@@ -321,29 +314,11 @@ check-cases: check-scan $(CHECKS)/ir/activity/done finish $(VIEW)_pins.csv $(VIE
 	cd $(DST_ROOT) && ! DST_RTL=$(CHECKS)/cases/rtl_no_idcode DST_ODB=$(DST_BUILD)/final.odb \
 	    $(OPENROAD) -exit -no_init scripts/check_revision.tcl > $(CHECKS)/cases/revision_no_idcode.log
 	grep -q '^FAIL no 32-bit localparam IDCODE_VALUE' $(CHECKS)/cases/revision_no_idcode.log
-	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_PATCH_DIR=$(CHECKS)/cases/spares_patch \
-	    DST_PATCH_SPARES=$(PATCH_SPARES) $(OPENROAD) -exit -no_init tests/cases/spares_patch_broken.tcl
-	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_PATCH_SPARES=$(CHECKS)/cases/spares_patch/as_built.csv \
-	    $(OPENROAD) -exit -no_init scripts/check_spares.tcl
-	cd $(DST_ROOT) && for list in wrong_net unknown; do \
-	    ! DST_ODB=$(DST_BUILD)/final.odb DST_PATCH_SPARES=$(CHECKS)/cases/spares_patch/$$list.csv \
-	        $(OPENROAD) -exit -no_init scripts/check_spares.tcl > $(CHECKS)/cases/spares_patch_$$list.log || exit 1; \
-	done
-	grep -q '^FAIL used spares: .*spare_[0-9]*_nand2_0/A is on spare_[0-9]*_lo_[0-9]*, listed on spare_[0-9]*_hi_0' $(CHECKS)/cases/spares_patch_wrong_net.log
-	grep -q '^FAIL used spares: every instance .*spare_[0-9]*_nand3' $(CHECKS)/cases/spares_patch_unknown.log
-	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_BAD_ODB=$(CHECKS)/cases/spares_free.odb DST_EDIT=free \
-	    $(OPENROAD) -exit -no_init tests/cases/spares_broken.tcl
-	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/spares_free.odb DST_PATCH_SPARES=$(PATCH_SPARES) \
-	    $(OPENROAD) -exit -no_init scripts/check_spares.tcl > $(CHECKS)/cases/spares_free.log
-	grep -q '^FAIL dont_touch on every unused spare, .*spare_[0-9]*_dff' $(CHECKS)/cases/spares_free.log
-	cd $(DST_ROOT) && ! DST_ODB=$(DST_BUILD)/final.odb DST_PATCH_SPARES=$(CHECKS)/cases/spares_patch/none.csv \
-	    $(OPENROAD) -exit -no_init scripts/check_spares.tcl > $(CHECKS)/cases/spares_patch_none.log
-	grep -q '^FAIL no list of used spares' $(CHECKS)/cases/spares_patch_none.log
 	cd $(DST_ROOT) && $(PYTHON_EXE) tests/cases/kit_masters_broken.py $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds $(CHECKS)/cases/kit_masters_broken.gds
 	cd $(DST_ROOT) && ! $(PYTHON_EXE) scripts/check_kit_masters.py $(CHECKS)/cases/kit_masters_broken.gds \
 	    $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds > $(CHECKS)/cases/kit_masters_broken.log
 	grep -q '^FAIL sg13g2_IOPadIn: differs from sg13g2_io.gds on Metal1.drawing' $(CHECKS)/cases/kit_masters_broken.log
-	cd $(DST_ROOT) && ! $(PYTHON_EXE) tests/cases/kit_labels_moved.py $(BASE_BUILD)/final.gds $(CHECKS)/cases/kit_labels_moved.gds \
+	cd $(DST_ROOT) && ! $(PYTHON_EXE) tests/cases/kit_labels_moved.py $(ORFS_RESULTS)/6_final.gds $(CHECKS)/cases/kit_labels_moved.gds \
 	    $(KIT_MASTER_GDS) --top dst_chip > $(CHECKS)/cases/kit_labels_moved.log
 	grep -q '^FAIL RM_IHPSG13_2P_.*: drawn shapes differ after the edit' $(CHECKS)/cases/kit_labels_moved.log
 
@@ -378,17 +353,7 @@ check-cases: check-scan $(CHECKS)/ir/activity/done finish $(VIEW)_pins.csv $(VIE
 	grep -q '^FAIL hold at the fast corner in func' $(CHECKS)/cases/views_no_diodes.log
 
 clean:
-	rm -rf build/dst_chip build/signoff build/synth build/base
-
-# the revised layout for runs/ and the README: the whole chip, the region of the patch and
-# the counter's spare group, with the spares that the patch took and its new wires
-patch-picture: finish
-	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/final.odb DST_BOXES=$(DST_BUILD)/patch_boxes.txt \
-	    DST_PATCH_SPARES=$(PATCH_SPARES) DST_PATCH_NETS=$(DST_BUILD)/patch_nets.txt \
-	    $(OPENROAD) -exit -no_init scripts/layout_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(DST_BUILD)/patch_boxes.txt $(DST_BUILD)/patch_chip.png 1200
-	$(PYTHON_EXE) scripts/layout_picture.py $(DST_BUILD)/patch_boxes.txt $(DST_BUILD)/patch_region.png 1200 1100 300 2300 1650
-	$(PYTHON_EXE) scripts/layout_picture.py $(DST_BUILD)/patch_boxes.txt $(DST_BUILD)/patch_counter.png 1000 2040 990 2150 1130
+	rm -rf build/dst_chip build/signoff
 
 # placement picture for runs/ and the README, drawn from instance boxes
 picture: place

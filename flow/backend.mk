@@ -57,17 +57,18 @@ KEEPOUT_UM ?= $(shell sed -n 's/^export KEEPOUT_UM *= *//p' $(DST_ROOT)/flow/con
 SEAL_FILL_SETTINGS = -rd keepout=$(KEEPOUT_UM) -rd core="$(call dst_outline,CORE_AREA)" \
     -rd die="$(call dst_outline,DIE_AREA)"
 
-CTS_INPUTS = $(DST_BUILD)/place.odb $(DST_BUILD)/floorplan.sdc $(SDC_INPUTS) \
+CTS_INPUTS = $(KIT_LIB_FILES) $(DST_BUILD)/place.odb $(DST_BUILD)/floorplan.sdc $(SDC_INPUTS) \
     $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl figures.tcl scan_util.tcl cts.tcl)
-GRT_INPUTS = $(DST_BUILD)/cts.odb $(DST_BUILD)/cts.sdc \
+GRT_INPUTS = $(KIT_LIB_FILES) $(DST_BUILD)/cts.odb $(DST_BUILD)/cts.sdc \
     $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl figures.tcl grt.tcl grt_antenna.tcl)
-ROUTE_INPUTS = $(DST_BUILD)/grt.odb $(DST_BUILD)/grt.sdc \
+ROUTE_INPUTS = $(KIT_LIB_FILES) $(DST_BUILD)/grt.odb $(DST_BUILD)/grt.sdc \
     $(DST_ROOT)/flow/config.mk $(DST_ROOT)/flow/parasitics.tcl
-ECO_INPUTS = $(DST_BUILD)/route.odb $(DST_BUILD)/route.sdc \
+ECO_INPUTS = $(KIT_LIB_FILES) $(DST_BUILD)/route.odb $(DST_BUILD)/route.sdc \
     $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl fastroute.tcl figures.tcl eco_extract.tcl eco.tcl extract.tcl supplies.tcl wire_order.tcl)
-FINISH_INPUTS = $(DST_BUILD)/eco.odb $(DST_BUILD)/eco.sdc \
+FINISH_INPUTS = $(KIT_LIB_FILES) $(DST_BUILD)/eco.odb $(DST_BUILD)/eco.sdc \
     $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl)
-GDS_INPUTS = $(DST_BUILD)/final.odb $(DST_BUILD)/final.def $(DST_ROOT)/flow/config.mk $(DST_ROOT)/scripts/seal_fill.py
+GDS_INPUTS = $(DST_BUILD)/final.odb $(DST_BUILD)/final.def $(DST_ROOT)/flow/config.mk \
+    $(DST_ROOT)/scripts/seal_fill.py $(DST_ROOT)/scripts/kit_labels.py $(DST_ROOT)/scripts/gds_digest.py $(KIT_MASTER_GDS)
 .PHONY: cts grt route eco finish gds
 cts: $(DST_BUILD)/cts.odb
 grt: $(DST_BUILD)/grt.odb
@@ -153,7 +154,11 @@ $(DST_BUILD)/final.odb: $(DST_BUILD)/finish.hash
 
 $(DST_BUILD)/final.sdc $(DST_BUILD)/final.def $(DST_BUILD)/final.v $(DST_BUILD)/final.spef: $(DST_BUILD)/final.odb
 
-# stream out with the kit's cells, macros and pads, then seal ring and fill into the top cell
+# Stream out with the kit's cells, macros and pads, then seal ring and fill into the top
+# cell. The stream-out merges same-named subcells of the two 2P SRAM files, which gives each
+# 2P master 256 Metal2 labels that its kit cell lacks; kit_labels.py gives those masters
+# their own copies of the merged cells with the kit's labels and fails if any drawn shape
+# changes
 $(DST_BUILD)/final.gds: $(DST_BUILD)/gds.hash
 	cp $(DST_BUILD)/final.def $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
@@ -161,4 +166,6 @@ $(DST_BUILD)/final.gds: $(DST_BUILD)/gds.hash
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(DST_ROOT)/scripts/seal_fill.py \
 	    -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$@.new -rd top=dst_chip \
 	    $(SEAL_FILL_SETTINGS) > $(DST_BUILD)/seal_fill.log 2>&1 || (tail -20 $(DST_BUILD)/seal_fill.log; exit 1)
-	mv $@.new $@
+	cd $(DST_ROOT) && $(PYTHON_EXE) scripts/kit_labels.py $@.new $@.labelled.gds $(KIT_MASTER_GDS) --top dst_chip
+	rm $@.new
+	mv $@.labelled.gds $@

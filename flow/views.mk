@@ -1,7 +1,6 @@
 # hand-off views, each built from the final database and the files that sign-off judged; the
-# stage hash and the ORFS variables come from flow.mk and revision.mk
+# stage hash and the ORFS variables come from flow.mk and backend.mk
 
-VIEWS_DIR = $(DST_BUILD)/views
 VIEW = $(VIEWS_DIR)/dst_chip
 VIEW_MODES = func shift capture mbist
 VIEW_MACROS = $(notdir $(OUTLINE_LEFS:.lef=))
@@ -18,7 +17,7 @@ VIEWS_INPUTS = $(DST_BUILD)/final.odb $(DST_BUILD)/final.sdc $(DST_BUILD)/final.
     $(DST_ROOT)/flow/config.mk $(DST_ROOT)/flow/views.mk $(DST_ROOT)/flow/lvs_netlist.tcl $(DST_ROOT)/flow/views_netlist.tcl \
     $(DST_ROOT)/flow/extract_spef.tcl $(DST_ROOT)/scripts/spef_scale.sh $(DST_ROOT)/scripts/scan_map.tcl \
     $(DST_ROOT)/scripts/scan_trace.tcl $(DST_ROOT)/flow/scan_util.tcl $(DST_ROOT)/sdc/dst_chip_common.sdc \
-    $(foreach mode,$(VIEW_MODES),$(DST_ROOT)/sdc/dst_chip_$(mode).sdc) $(KIT_CDL) $(KIT_RCX_RULES)
+    $(foreach mode,$(VIEW_MODES),$(DST_ROOT)/sdc/dst_chip_$(mode).sdc) $(KIT_CDL) $(KIT_RCX_RULES) $(KIT_LIB_FILES)
 VIEWS_SETTINGS = $(VIEW_MODES) max=$(RC_SCALE_max) min=$(RC_SCALE_min) $(KIT_LIB_SETTINGS)
 
 VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_lvs.cdl $(VIEW)_nom.spef $(VIEW)_scan_map.json \
@@ -76,11 +75,11 @@ $(VIEW).lef: $(DST_BUILD)/views.hash $(VIEW)_nom.spef
 	cp $(DST_BUILD)/final.odb $(ORFS_RESULTS)/6_final.odb
 	cp $(DST_BUILD)/final.sdc $(ORFS_RESULTS)/6_final.sdc
 	cp $(VIEW)_max.spef $(ORFS_RESULTS)/6_final.spef
-	$(ORFS) $(KIT_LIB_SETTINGS) CORNERS=slow do-generate_abstract
+	$(ORFS) CORNERS=slow do-generate_abstract
 	cp $(VIEW)_nom.spef $(ORFS_RESULTS)/6_final.spef
-	$(ORFS) $(KIT_LIB_SETTINGS) CORNERS=typ do-generate_abstract
+	$(ORFS) CORNERS=typ do-generate_abstract
 	cp $(VIEW)_min.spef $(ORFS_RESULTS)/6_final.spef
-	$(ORFS) $(KIT_LIB_SETTINGS) CORNERS=fast do-generate_abstract
+	$(ORFS) CORNERS=fast do-generate_abstract
 	cp $(ORFS_RESULTS)/dst_chip_slow.lib $(ORFS_RESULTS)/dst_chip_typ.lib $(ORFS_RESULTS)/dst_chip_fast.lib $(VIEWS_DIR)/
 	cp $(ORFS_RESULTS)/dst_chip.lef $@
 

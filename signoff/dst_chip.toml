@@ -2,38 +2,19 @@ include = "signoff/dst_chip.limits.toml"
 design = "design.json"
 patience = 4
 
-# release 1.2: the new RTL through release 1.1's synthesis, and the patched 1.1 layout
+# power is windowed on the processing phase of the workload's first frame. The input phase
+# before it is the variant -D power_from=20000 -D power_to=process_start_ns: by 20 us the
+# bench has released the resets and enabled the encoder over the register ring (the first
+# bit of frame 0 is played at about 13.6 us), so from then until process_start_ns only the
+# framer works
+[vars]
+power_from = "process_start_ns"
+power_to = "process_end_ns"
+
 [files]
 synth = "build/dst_chip/synth.v"
 odb = "build/dst_chip/final.odb"
 gds = "build/dst_chip/final.gds"
-
-[frozen]
-start = "build/base/src/build/dst_chip/final.odb"
-keep = ["base_layers", "pins", "outline", "clock_tree"]
-reason = "release 1.2 is a metal-only revision of release 1.1: cells, fill cells and every layer below Metal1 stay those of the 1.1 masks, and the clock tree is not routed again"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# the patch's own list: the 32 nets whose pins it changed
-[[goal]]
-figure = "nets_rerouted"
-min = 32
-max = 32
 
 # standard cells and SRAMs are timed with the kit's own Liberty (0.1.4 for the cells); the
 # kit has no SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C view
@@ -152,6 +133,8 @@ extra_rules = false
 
 [power]
 workload = "test=workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[crossing]]
 scheme = "synchroniser"
