@@ -398,7 +398,8 @@ boundary scan, because the tester contacts every pad.
    * - IDCODE
      - 0b0001
      - 32
-     - 0x2D570001 (revision 2, release 1.2), selected in Test-Logic-Reset
+     - 0x2D570001 on release 1.2 (revision 2) and 0x3D570001 from release 1.3
+       (revision 3), selected in Test-Logic-Reset
    * - BYPASS
      - 0b1111 and every unused code
      - 1
@@ -689,6 +690,13 @@ its commit, found it equal to the fingerprint of the delivered 1.1 files, applie
 and ended SIGNOFF PASS with every own check passing. Release 1.2 is that build, judged
 again by ``signoff run --release`` at commit 81a9a01, which also ended SIGNOFF PASS. The views of release
 1.2 come from that build.
+
+After release 1.2 the repository builds the base of release 1.3 from the RTL by the full
+flow, with revision 3 in the tie pairs and the kit's Liberty in every stage. That layout is
+not signed off, and release 1.2 stays the delivered one. Its own checks are those of
+release 1.1 with the unit testbenches, the kit master comparison and the views read back;
+the fingerprint and GDS comparisons against release 1.1 belong to the metal revision and
+run at release 1.2's commit.
 
 These parts are not checked:
 

@@ -146,10 +146,10 @@ copies.
 Revision bits
 =============
 
-The TAP's IDCODE reads 0x2D570001 and the register file's ID register 0x0D570101, as
+The TAP's IDCODE reads 0x3D570001 and the register file's ID register 0x0D570102, as
 given in the document "Interface", sections Test access port and Registers. Twelve of
 their bits can be changed in a metal-only revision: the IDCODE version field (bits 31:28,
-now 2) and the low byte of ID (bits 7:0, now 0x01). These twelve bits are the only
+now 3) and the low byte of ID (bits 7:0, now 0x02). These twelve bits are the only
 metal-programmable bits of the chip; every other bit of IDCODE and ID is fixed in the
 logic.
 
@@ -184,8 +184,14 @@ and each pair is placed beside the logic it drives.
      - 0x0D570101
      - metal-only revision of 1.1: ERROR_COUNT saturates at 0xFFFFFF (document
        "Interface", section Registers)
+   * - 1.3
+     - 3
+     - 0x3D570001
+     - 0x0D570102
+     - new base layers with the function of 1.2; its scan chains are stitched again, so
+       their order differs from that of 1.2
 
-.. list-table:: Revision bits of revision 2
+.. list-table:: Revision bits of revision 3
    :header-rows: 1
    :widths: 16 42 12 30
 
@@ -193,12 +199,8 @@ and each pair is placed beside the logic it drives.
      - Instances
      - Value
      - Connected cell
-   * - IDCODE[28]
-     - ``u_core.u_tap.u_rev_version_28``
-     - 0
-     - ``u_tielo``
-   * - IDCODE[29]
-     - ``u_core.u_tap.u_rev_version_29``
+   * - IDCODE[29:28]
+     - ``u_core.u_tap.u_rev_version_28`` and ``u_rev_version_29``
      - 1
      - ``u_tiehi``
    * - IDCODE[31:30]
@@ -207,10 +209,14 @@ and each pair is placed beside the logic it drives.
      - ``u_tielo``
    * - ID[0]
      - ``u_core.u_regs.u_rev_id_0``
+     - 0
+     - ``u_tielo``
+   * - ID[1]
+     - ``u_core.u_regs.u_rev_id_1``
      - 1
      - ``u_tiehi``
-   * - ID[7:1]
-     - ``u_core.u_regs.u_rev_id_1`` to ``u_rev_id_7``
+   * - ID[7:2]
+     - ``u_core.u_regs.u_rev_id_2`` to ``u_rev_id_7``
      - 0
      - ``u_tielo``
 
@@ -218,7 +224,8 @@ A bit is changed by moving its net from the output of one cell of the pair to th
 the other. The reconnection is made in Metal1, and in the vias and metal above it where the
 route has to move. No base layer changes, because both cells are already in place.
 Revision 2 moved IDCODE bit 28 to its ``u_tielo``, bit 29 to its ``u_tiehi`` and ID bit 0
-to its ``u_tiehi``.
+to its ``u_tiehi``. Revision 3 is a new layout, not a metal-only change, and its RTL sets
+IDCODE bit 28 and ID bit 1 to 1 and ID bit 0 to 0.
 
 
 Frame schedule
@@ -864,6 +871,19 @@ static IR on the activity of the MBIST run, a shift run and the functional peak,
 
 The core ring and the pad connections are sized from the MBIST current, about 120 mA at
 1.25 times, which is 20 mA for each VDD pad.
+
+Workload power is measured in two windows of the chip testbench's workload run, both at
+the typical corner. The processing window runs from the first frame's last bit
+(``process_start_ns``) to the last FIFO word of that frame (``process_end_ns``), and is the
+one that sign-off's power and IR checks use. The input window runs from 20 us, by which
+the bench has released the resets and enabled the encoder, to ``process_start_ns``. Only
+the framer works in it. In continuous recording a frame takes 1,354,752 core cycles
+(37,632 bits at 36 cycles each), in which the processing units are busy for 758,881
+(``frame_cycles``) and idle for 595,871. Continuous-operation power is therefore
+
+   P = (758,881 x P(processing) + 595,871 x P(input)) / 1,354,752,
+
+about 0.56 of the processing-phase power and 0.44 of the input-phase power.
 
 
 Test

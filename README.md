@@ -194,6 +194,10 @@ extraction reaches every pin (two nets in the release pass), and the shapes stay
 routed. Any later step that routes the database again must repeat that loop.
 
 Known weaknesses, found by analysis and not by a failing check:
+- releases 1.0 and 1.1 read the same IDCODE (0x1D570001) and ID (0x0D570100), although
+  their placements and scan chain orders differ, so a tester cannot tell their dies apart
+  and must not load patterns made for one into the other; release 1.2 reads revision 2 and
+  the base of release 1.3 revision 3;
 - the netlist views of releases 1.0 and 1.1 leave out the antenna diodes, so a reader of
   those views drops the parasitics of the nets that hold one (found again on the 1.2
   views, where that read -0.0138 ns of hold against sign-off's +0.029 ns; the 1.2 netlist
