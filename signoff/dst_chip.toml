@@ -1,15 +1,11 @@
-include = "signoff/dst_chip.limits.toml"
+include = ["signoff/dst_chip.limits.toml", "signoff/power_$power_window.toml"]
 design = "design.json"
 patience = 4
 
-# power is windowed on the processing phase of the workload's first frame. The input phase
-# before it is the variant -D power_from=20000 -D power_to=process_start_ns: by 20 us the
-# bench has released the resets and enabled the encoder over the register ring (the first
-# bit of frame 0 is played at about 13.6 us), so from then until process_start_ns only the
-# framer works
+# power is windowed on the processing phase of the workload's first frame; -D
+# power_window=input selects the input phase before it
 [vars]
-power_from = "process_start_ns"
-power_to = "process_end_ns"
+power_window = "process"
 
 [files]
 synth = "build/dst_chip/synth.v"
@@ -130,11 +126,6 @@ reason = "the test board's 9.5 pF on tdo, with the pad's own 0.25 pF, lies above
 [decks]
 density = true
 extra_rules = false
-
-[power]
-workload = "test=workload"
-from_ns = "$power_from"
-to_ns = "$power_to"
 
 [[crossing]]
 scheme = "synchroniser"
