@@ -355,6 +355,46 @@ check-cases: check-scan $(CHECKS)/ir/activity/done finish $(VIEW)_pins.csv $(VIE
 clean:
 	rm -rf build/dst_chip build/signoff
 
+# setup, hold and clock tree figures of a stage's database in every mode at the slow and fast
+# corners, one session each, and the clock network's power at the typical corner; make -j3
+# runs three sessions side by side
+TIMING_STAGE ?= grt
+TIMING_DIR = $(DST_BUILD)/timing
+TIMING_RUNS = $(foreach mode,func shift capture mbist,$(foreach corner,slow fast,$(mode)_$(corner))) func_typ
+.PHONY: stage-timing
+stage-timing: $(foreach run,$(TIMING_RUNS),$(TIMING_DIR)/$(TIMING_STAGE)_$(run).log)
+	grep -h '^timing\|^clock\|^power' $^
+
+$(TIMING_DIR)/$(TIMING_STAGE)_%.log: $(DST_BUILD)/$(TIMING_STAGE).odb $(DST_ROOT)/scripts/stage_timing.tcl
+	mkdir -p $(TIMING_DIR)
+	cd $(DST_ROOT) && DST_ODB=$< DST_MODE=$(word 1,$(subst _, ,$*)) DST_CORNER=$(word 2,$(subst _, ,$*)) \
+	    DST_PARASITICS=$(if $(filter grt,$(TIMING_STAGE)),global_routing,placement) \
+	    $(OPENROAD) -exit -no_init -threads 2 scripts/stage_timing.tcl > $@.new 2>&1 || (tail -5 $@.new; exit 1)
+	mv $@.new $@
+
+# power of the final database in the processing and input windows and over the whole workload
+# run, each sign-off run in a folder of its own, side by side
+POWER_DIR = build/power
+POWER_WINDOWS = process input whole
+.PHONY: power-windows power-plan
+power-windows: finish
+	mkdir -p $(POWER_DIR)
+	status=0; pids=; for window in $(POWER_WINDOWS); do \
+	    $(SIGNOFF) run $(CONFIG) -D power_window=$$window --only power,ir -j 4 --out $(POWER_DIR)/$$window \
+	        > $(POWER_DIR)/$$window.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; tail -n 3 $(POWER_DIR)/*.log; exit $$status
+
+# those runs by unit, class and register group, the register groups' load fractions from the
+# workload on the rtl, and the expected saving of the clock gates planned for release 1.3
+power-plan:
+	cd $(DST_ROOT) && $(PYTHON) scripts/power_breakdown.py --netlist $(DST_BUILD)/final.v --out $(POWER_DIR)/breakdown \
+	    $(foreach window,$(POWER_WINDOWS),--window $(window)=$(POWER_DIR)/$(window)/power/instances.tsv)
+	cd $(DST_ROOT) && $(PYTHON) scripts/register_loads.py --work $(POWER_DIR)/loads --out $(POWER_DIR)/register_loads.tsv \
+	    --jobs $(NUM_CORES)
+	cd $(DST_ROOT) && $(PYTHON) scripts/gate_plan.py --plan runs/gate_plan_1_3.csv --power $(POWER_DIR)/breakdown/registers.tsv \
+	    --units-process $(POWER_DIR)/breakdown/process_units.tsv --units-input $(POWER_DIR)/breakdown/input_units.tsv \
+	    --loads $(POWER_DIR)/register_loads.tsv --rst $(POWER_DIR)/gate_plan.rst --groups $(POWER_DIR)/register_groups.tsv
+
 # placement picture for runs/ and the README, drawn from instance boxes
 picture: place
 	cd $(DST_ROOT) && DST_ODB=$(PLACED_ODB) DST_BOXES=$(DST_BUILD)/place_boxes.txt $(OPENROAD) -exit -no_init scripts/layout_boxes.tcl
