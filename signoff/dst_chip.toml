@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 # power is windowed on the processing phase of the workload's first frame; -D
-# power_window=input selects the input phase before it
+# power_window=input selects the input phase before it, and whole the whole run
 [vars]
 power_window = "process"
 

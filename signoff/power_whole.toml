@@ -1,0 +1,3 @@
+# the whole workload run, the figure of release 1.2's sign-off
+[power]
+workload = "test=workload"
