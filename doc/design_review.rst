@@ -11,8 +11,9 @@ that covers it. A second review of the revised plan gave DR9 to DR14, the projec
 own netlist checks of the first full layout gave DR15 and DR16, and the sign-off of the
 full pass from a clean checkout gave DR17 to DR20. The review of the additions for
 release 1.1 (spare cells, revision bits, decap cells and an outline held at that of
-release 1.0) gave DR21 to DR25, and the review of the plan for the metal-only revision of
-release 1.2 gave DR26 to DR30.
+release 1.0) gave DR21 to DR25, the review of the plan for the metal-only revision of
+release 1.2 gave DR26 to DR30, and the review of the plan for the power recovery of
+release 1.3 gave DR31 to DR35.
 
 The chip testbench runs are named workload (with receiver stalls on its second frame),
 mbist, resets, ring, deadline (with an incompressible frame sent plain) and tap. The tone
@@ -343,3 +344,62 @@ that build (run record "Release 1.2").
        302,282 instances and 64 layers equal), in ``make signoff`` of the clean pass,
        with a database with one instance moved among the bad inputs of ``make
        check-cases``
+   * - DR31
+     - Release 1.3 cannot be told from release 1.2. With the revision of 1.2, the new base
+       reads IDCODE 0x2D570001 and ID 0x0D570101, although its masks are new and its eight
+       chains are stitched again in another order. A tester that checks IDCODE before
+       loading patterns accepts a 1.2 die under the 1.3 program. Releases 1.0 and 1.1
+       already share revision 1.
+     - high
+     - Revision 3 (IDCODE 0x3D570001, ID 0x0D570102) in the RTL's tie pairs, with the
+       specification and the benches changed before the chip testbench is held. The shared
+       revision of 1.0 and 1.1 is listed as a known weakness of those releases.
+     - the chip testbench's IDCODE and ID reads (tap and ring runs) on the revision 3 RTL
+       in the continuous integration, and the TAP and register unit testbenches; on the
+       final netlist and by ``check-revision`` on the 1.3 database: release 1.3
+   * - DR32
+     - A new mutant survivor stops the release. At a release only the chip testbench
+       counts, and 26 of 30 meets the 85% bar with no mutant to spare. A mutant that holds
+       a new idle-hold enable on restores the behaviour of release 1.2, which no bench can
+       see, and with the testbench held no better test can be written.
+     - high
+     - Clock gates replace existing load enables, with the registers under them written
+       without an enable of their own, so a wrong gate enable is a wrong value that the
+       testbench sees. New idle-hold enables are few, each with its reason in the
+       specification. The mutant check runs on the gated RTL before layout. A survivor is
+       listed, the design is not changed to remove it, and release 1.3 is not signed off
+       while it is open.
+     - release 1.3
+   * - DR33
+     - The metal revision's checks on a new base. The ``[frozen]`` table of release 1.2
+       (no cell added, removed, resized or moved, 32 nets rerouted), its fingerprint
+       comparison and its base GDS comparison fail a base built from new RTL at its first
+       moved instance.
+     - low
+     - The full build is judged with release 1.1's configuration and own checks, the
+       kit's Liberty and goals on power. Its fingerprint is taken, not compared.
+     - ``signoff/dst_chip.toml`` without the ``[frozen]`` table and ``make signoff``
+       without the comparisons against release 1.1, in the continuous integration's early
+       checks on the full flow's placement; the clean pass: release 1.3
+   * - DR34
+     - The 20% weighted by a start-up. Over the whole workload run the processing units
+       are busy about half of the time, against 56% in continuous recording (758,881 of
+       1,354,752 cycles a frame), so gating that saves mainly idle power shows 20% on the
+       run and less in continuous use.
+     - medium
+     - The target is on continuous-operation power, 0.56 of the processing-phase power
+       and 0.44 of the input-phase power, with the processing-phase power not above
+       release 1.2's. Both windows are measured on release 1.2 first.
+     - sign-off's power check in both windows on the release 1.2 build (run record "Power
+       of release 1.2 in two windows"); on the 1.3 build: release 1.3
+   * - DR35
+     - Sign-off's IR bar stands for the run average. The plan and the specification say
+       that sign-off's power is windowed on the processing phase, but the configuration
+       had no window; after gating the average can fall well below the peak, and a 1.6%
+       pass at the average then allows more than 2% at 1.25 times the peak.
+     - medium
+     - Sign-off's power is windowed on the processing phase. The project's IR check of
+       the functional peak, MBIST and shift, each at 1.25 times, stays the binding 2%
+       check.
+     - ``signoff run --only power,ir`` with the window on the release 1.2 build (run
+       record "Power of release 1.2 in two windows"); on the 1.3 build: release 1.3

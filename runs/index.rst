@@ -193,3 +193,24 @@ removes.
      - 0
      - 62,325 (outline count)
      - 1.707
+   * - :doc:`power_1_2`
+     - 81a9a01, on the build of the release 1.2 clean pass
+     - ``signoff run --only power,ir`` over the whole run and in the processing and input
+       windows (69.02 and 56.60 mW, 63.56 mW in continuous operation)
+     - not run
+     - not run
+     - not run
+     - 0 (clean pass)
+     - 0 (clean pass)
+     - 62,325 (outline count)
+     - 1.707
+   * - :doc:`revision_3_flow`
+     - 60bbf87
+     - global routing, four modes timed at the slow and fast corners
+     - +0.082 (global route, all modes)
+     - 0.00
+     - +0.123 (global route, fast)
+     - 0
+     - not run
+     - 62,283 (outline count)
+     - 1.751

@@ -37,6 +37,15 @@ the project's own checks passed (runs/release_1_2.rst). Release 1.2 is that buil
 `signoff run --release` on it, at commit 81a9a01, also ended SIGNOFF PASS, and `make views`
 found its hand-off views up to date and their SRAM and pad masters equal to the kit's.
 
+After release 1.2 the repository prepares release 1.3, a power recovery. The current
+commit builds a new base from the RTL by the full flow of release 1.1, with the kit's own
+Liberty in every stage and revision 3 in the tie pairs (IDCODE 0x3D570001, ID 0x0D570102),
+and no clock gate added yet. That layout has been taken through global routing only
+(runs/revision_3_flow.rst) and is not signed off; the signed-off release is 1.2. The power
+of release 1.2 was measured in the processing and input windows of the workload, broken
+down by unit, class and register group, and the clock gates of release 1.3 are planned
+from it (runs/power_1_2.rst).
+
 ![layout](runs/release_1_2.png)
 
 The picture is the revised layout of release 1.2 (runs/release_1_2.rst): the spares that
@@ -50,6 +59,7 @@ cells in magenta, decap in cyan.
 | 1.0 | c9fa8ba (build of 2aa7b25) | SIGNOFF PASS | "Release 1.0", runs/release_1_0.rst | `git checkout c9fa8ba`, then `make signoff` |
 | 1.1 | 7dff023 (build of cbd10fc) | SIGNOFF PASS | "Release 1.1", runs/release_1_1.rst | `git checkout 7dff023`, then `make signoff` |
 | 1.2 | 81a9a01 (build of 5e9a476) | SIGNOFF PASS | "Release 1.2", runs/release_1_2.rst | `git checkout 81a9a01`, then `make signoff`, on a full clone: it builds the base from commit 7dff023, checks its fingerprint and applies the patch |
+| 1.3 | in preparation (this commit) | not signed off | "Revision 3 through global routing", runs/revision_3_flow.rst | `make signoff` builds the revision 3 base from the RTL |
 
 The closure pass built 2aa7b25, and release 1.0 is that build judged again at c9fa8ba.
 The commits in between change no input of a flow stage. `git diff 2aa7b25 c9fa8ba --stat`
@@ -107,6 +117,7 @@ signoff/dst_chip.toml`; the other checks are the project's own.
 | decap | kept to the final database | none | 15,028 cells, 154,583 um2, 0.561 nF, all kept | 15,028 cells, all kept | check-decap |
 | bond-out | that of release 1.0 | | 72 pads with the cell, function and bond-pad centre of 1.0 | that of 1.0 | check-bondout |
 | coded frames against an independent decoder | bit-exact | ffmpeg PCM identical on every coded frame | unchanged | unchanged | make check-model |
+| workload power at the typical corner | none before release 1.3, which must be at least 20% below release 1.2 in continuous operation and not above it in processing | 67.78 mW over the run | 7.5 mW below release 1.0, over the run | 60.88 mW over the run; 69.02 mW processing, 56.60 mW input, 63.56 mW in continuous operation (measured at 81a9a01 on the clean pass's build, runs/power_1_2.rst) | signoff power, with `-D power_window=` for the windows |
 
 ## RTL freeze
 
@@ -114,7 +125,8 @@ The RTL is frozen at `MAX_ORDER` 80. The changes since release 1.0 are the revis
 wrapper of release 1.1 (`dst_rev_bit`, twelve tie pairs for IDCODE bits 31:28 and the ID
 register's bits 7:0, values unchanged) and the specification change of release 1.2
 (ERROR_COUNT saturates at 0xFFFFFF, revision 2), which is made in the layout by a
-metal-only patch of the 1.1 database. The outline is that of release 1.0, a die of
+metal-only patch of the 1.1 database. Release 1.3 moves the revision to 3 (IDCODE
+0x3D570001, ID 0x0D570102), for design review finding DR31, in a new layout. The outline is that of release 1.0, a die of
 3258.36 x 3258.36 um (10.617 mm2) with the core from (363.84, 362.88) to (2894.40,
 2895.48) um, now fixed rather than sized from the netlist; `scripts/outline.py` writes it
 and fails unless the synthesized netlist without its buffers fills it to 54% within a
@@ -173,6 +185,28 @@ Open for release 1.2:
 - the merged SRAM cells keep their duplicated placements of identical via and leaf cells
   from the two files of each pair (they change no drawn area), and releases 1.0 and 1.1
   keep the 256 extra labels in each two-port master.
+
+Closed in preparing release 1.3: revision 3 in the specification, the RTL's tie pairs and
+the benches (the chip bench's IDCODE and ID reads pass on the revision 3 RTL, with the
+coverage and mutant bars met: 98.6% of lines, 96.4% of branches, mutants 86.7% and 90%,
+`make bench` at be41db6); the full flow from the RTL with the kit's Liberty in every stage,
+run through global routing with every mode timed at the slow and fast corners
+(runs/revision_3_flow.rst); sign-off's power windowed on the processing phase, with the
+input window and the whole run as variants; and the power of release 1.2 in both windows,
+by unit, class and register group, with the load fraction of every register group and the
+plan of clock gates (runs/power_1_2.rst).
+
+Open for release 1.3, whose layout is not signed off:
+- the clock gates themselves, the RTL change, the layout and a clean `make signoff`; the
+  plan expects 39.7 mW in continuous operation against 63.6 mW, an estimate from release
+  1.2's netlist;
+- hold repair on the revision 3 build found 6,292 failing endpoints after the tree
+  against 3,946 at release 1.1, and the hold-buffer share reached 7.05% at global routing
+  (limit 8%); the standard-cell timing tables are the same in the kit's Liberty and the
+  flow's copy, and the cause is not traced;
+- `check-spares` still accepts a metal revision's list of used spares, but `make
+  check-cases` no longer exercises that mode, since no patch exists on the full flow;
+- the fingerprint of the 1.3 files is taken by `make fingerprint`, not compared.
 
 Open: signoff/pending is empty; the release runs of 1.0, 1.1 and 1.2 passed. These were
 not run or are not judged:
@@ -240,15 +274,16 @@ and ffmpeg (Debian package) for the model check.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check, then the bench with coverage and mutants beside the base's flow through placement, the floorplan check and the early sign-off on the base's placement |
+| `make ci` | the test command: model check, then the bench with coverage and mutants beside the flow through placement, the floorplan check and the early sign-off on the placement |
 | `make check-model` | model round trip and the comparison with ffmpeg |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make base` | release 1.1's base, built by 1.1's own Makefile from an archive of commit 7dff023 in build/base/src (needs that commit in the checkout) |
-| `make patch`, `make gds` | the fingerprint check of the base, the metal patch (edits, routing with every other net held, splice, extraction) and the GDS with the base's Activ and GatPoly fill |
+| `make place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow from the RTL to each stage's database, with the kit's Liberty in every stage |
 | `make views` | all of the above and the hand-off views, whose SRAM and pad masters are compared with the kit's GDS |
-| `make signoff` | all of the above and the new RTL through the base's synthesis, `signoff run` on the patched database, then the project's own checks |
+| `make signoff` | all of the above, `signoff run` on the final database, then the project's own checks |
+| `make stage-timing TIMING_STAGE=grt` | setup, hold and clock tree figures of a stage's database in every mode at the slow and fast corners (`make -j3` runs three sessions at once) |
+| `make power-windows`, `make power-plan` | sign-off's power and IR in the processing and input windows and over the whole run, then the power by unit, class and register group, the register groups' load fractions and the gate plan's expected saving |
+| `make fingerprint` | the fingerprint of the final database and GDS, for a later metal-only revision |
 | `make check-views` | the views read back in the four modes at three corners with the Liberty of sign-off |
-| `make patch-picture` | the pictures of the patch for runs/ and the README |
 | `make check-cases` | each own check on the bad input that must fail it |
 | `make check-floorplan` | holds the placed design to the floorplan, the fixed outline and the scan targets |
 | `make check-spares`, `check-revision`, `check-decap`, `check-bondout` | the spare groups, the revision tie pairs, the decap cells and the bond-out of release 1.0, on the final database and views |
@@ -267,7 +302,7 @@ checkout of 2aa7b25 at eight threads (109 minutes to the views, then `signoff ru
 of eight threads for its first half hour. The release 1.2 pass of 5e9a476 took 2 hours 26
 minutes at eight threads from an empty build folder: 92 minutes for the base, 4 for the
 patch, 5 for the GDS, 3 for the views and synthesis, and 42 for `signoff run` with the own
-checks beside it. `make ci`, which builds the base to its placement, took 22 minutes on a
-clean checkout of 5e9a476 at six threads beside the clean pass. `make views` writes the
+checks beside it. The revision 3 flow from an empty build folder reached global routing
+in 39 minutes at eight threads (runs/revision_3_flow.rst). `make views` writes the
 hand-off views listed in the integration notes, section Hand-off views, and compares their
 SRAM and pad masters with the kit's GDS.
