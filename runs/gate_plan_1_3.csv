@@ -8,10 +8,10 @@ u_autocorr,bit index,bit_index,1,existing,own enable,load,
 u_autocorr,fetch address,fetch_addr,1,existing,own enable,load,
 u_autocorr,fetch word,fetch_word,1,existing,own enable,load,
 u_autocorr,unit base,slot unit_base,1,existing,ac_start,load,
-u_predict,adder tree level 1,level1,1,idle-hold,a filter pass in progress at this stage,idle,"a stage's sums are read by the next stage only while a pass streams through it, and the pipeline is flushed before the pass ends"
-u_predict,adder tree level 2,level2,1,idle-hold,a filter pass in progress at this stage,idle,as level 1
-u_predict,adder tree sums,sum2 predict3,2,idle-hold,a filter pass in progress at these stages,idle,as level 1
-u_predict,selection,total_sel wrong_sel,2,idle-hold,a filter pass in progress at these stages,idle,as level 1
+u_predict,adder tree level 1,level1,1,idle-hold,a filter pass in progress at this stage,idle,the next stage reads a stage's sums only while a pass streams through it
+u_predict,adder tree level 2,level2,1,idle-hold,a filter pass in progress at this stage,idle,as for level 1
+u_predict,adder tree sums,sum2 predict3,2,idle-hold,a filter pass in progress at these stages,idle,as for level 1
+u_predict,selection,total_sel wrong_sel,2,idle-hold,a filter pass in progress at these stages,idle,as for level 1
 u_predict,table write data,tab_wdata,1,existing,own enable,load,
 u_predict,divisor,divisor,1,existing,own enable,load,
 u_predict,remainder,remainder,1,existing,own enable,load,
@@ -36,7 +36,7 @@ u_coder,drain count,drain_count,1,existing,own enable,load,
 u_coder,pending byte,pending,1,existing,own enable,load,
 u_coder,output byte 0,ob_byte0,1,existing,own enable,load,
 u_coder,output byte 1,ob_byte1,1,existing,own enable,load,
-u_levinson,datapath,acc_carry acc_high acc_low acc_spill coef_addr coef_we done op_index op_kind op_x pp_high pp_index pp_kind pp_low pp_mid prod prod_index prod_kind prod_upper tab_addr tab_req tab_wdata tag_index_d1 tag_index_d2 tag_kind_d1 tag_kind_d2 update_base,1,idle-hold,the solver busy from start to done,idle,"the multiply-accumulate pipeline is read only while the solver works on a channel, and each channel starts it from its own initial values"
+u_levinson,datapath,acc_carry acc_high acc_low acc_spill op_index op_kind op_x pp_high pp_index pp_kind pp_low pp_mid prod prod_index prod_kind prod_upper tab_wdata tag_index_d1 tag_index_d2 tag_kind_d1 tag_kind_d2 update_base,1,idle-hold,the solver busy from start to done,idle,the multiply-accumulate pipeline is read only while the solver works on a channel
 u_levinson,energy,energy,1,existing,own enable,load,
 u_levinson,reflection,k,1,existing,own enable,load,
 u_levinson,coefficient,coef_value,1,existing,own enable,load,
@@ -62,5 +62,5 @@ u_packer,table word,tab_word,1,existing,tab_rvalid,load,
 u_packer,remaining,remaining,1,existing,own enable,load,
 u_packer,write pointer,wr_ptr,1,existing,own enable,load,
 u_packer,plain byte,plain_byte,1,existing,pk_ring_valid,load,
-u_packer,accumulator,acc fill,1,idle-hold,the packer busy from start to done,idle,"the accumulator is read only while the packer writes a frame, and a frame starts it from zero"
+u_packer,accumulator,acc,1,idle-hold,the packer busy from start to done,idle,the accumulator is read only while the packer writes a frame
 u_mbist,address,bist_addr,1,existing,own enable,load,

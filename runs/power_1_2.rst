@@ -310,7 +310,11 @@ saving from the tables above:
 * Three idle-hold enables remain: the filter's adder tree, the solver's multiply-accumulate
   pipeline and the packer's accumulator. They load in every cycle today and hold only while
   their unit is idle, so a mutant that holds them on changes power only. Their saving is
-  counted in the input window only, and nothing of it in the processing window.
+  counted in the input window only, and nothing of it in the processing window. Their
+  gates take data registers only; requests, write enables, addresses and done flags that
+  load in every cycle stay ungated, since a held value there would act. The reason
+  given for each, that the held value is not read while the unit is idle, is to be
+  confirmed on the RTL and stated in the specification when the gates are written.
 * The synchronizers, reset synchronizers, the sequencer's deadline monitor, the registers
   that the ring interface and the TAP read, and the SRAM wrappers' capture registers are
   not gated. The capture registers (6.7 mW with their clock share) take ``A_DOUT`` on the
@@ -325,9 +329,9 @@ flop's internal power is counted as clock power, so it is high there.
 
 .. include:: power_1_2_gate_plan.rst
 
-The plan saves 19.8 mW in the processing window (69.02 to 49.19 mW) and 29.1 mW in the
-input window (56.60 to 27.55 mW). Continuous operation falls from 63.56 to 39.67 mW,
-37.6% less, against the target of 20%. The lag counters give more than a third of it.
+The plan saves 19.8 mW in the processing window (69.02 to 49.19 mW) and 28.9 mW in the
+input window (56.60 to 27.75 mW). Continuous operation falls from 63.56 to 39.76 mW,
+37.4% less, against the target of 20%. The lag counters give more than a third of it.
 
 Not done
 --------

@@ -181,8 +181,11 @@ def main():
         for line in lines:
             entry = line["entry"]
             plural = "group" if line["groups"] == 1 else "groups"
+            enable = entry["enable"]
+            if entry["kind"] == "idle-hold":
+                enable += f" (new idle-hold enable: {entry['reason']})"
             rows.append([entry["unit"], entry["gate"], f"{line['bits']:,} ({line['groups']} {plural})", entry["gates"],
-                         entry["enable"], f"{line['process_on']:.3f}", f"{line['input_on']:.3f}",
+                         enable, f"{line['process_on']:.3f}", f"{line['input_on']:.3f}",
                          f"{line['process_saving']:.2f}", f"{line['input_saving']:.2f}"])
         rows.append(["total", "", f"{sum(line['bits'] for line in lines):,}",
                      str(sum(int(line['entry']['gates']) for line in lines)), "", "", "",

@@ -198,7 +198,7 @@ plan of clock gates (runs/power_1_2.rst).
 
 Open for release 1.3, whose layout is not signed off:
 - the clock gates themselves, the RTL change, the layout and a clean `make signoff`; the
-  plan expects 39.7 mW in continuous operation against 63.6 mW, an estimate from release
+  plan expects 39.8 mW in continuous operation against 63.6 mW, an estimate from release
   1.2's netlist;
 - hold repair on the revision 3 build found 6,292 failing endpoints after the tree
   against 3,946 at release 1.1, and the hold-buffer share reached 7.05% at global routing
