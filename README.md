@@ -202,8 +202,8 @@ Open for release 1.3, whose layout is not signed off:
   1.2's netlist;
 - hold repair on the revision 3 build found 6,292 failing endpoints after the tree
   against 3,946 at release 1.1, and the hold-buffer share reached 7.05% at global routing
-  (limit 8%); the standard-cell timing tables are the same in the kit's Liberty and the
-  flow's copy, and the cause is not traced;
+  (limit 8%); the kit's standard-cell timing tables differ from the flow's copy by under
+  1%, and the cause is not traced;
 - `check-spares` still accepts a metal revision's list of used spares, but `make
   check-cases` no longer exercises that mode, since no patch exists on the full flow;
 - the fingerprint of the 1.3 files is taken by `make fingerprint`, not compared.
