@@ -157,7 +157,7 @@ share rose towards the 8% limit:
 Most endpoints are scan data inputs, worst about -3.5 ns before repair in both runs, as
 the flow repairs shift-mode hold with ``scan_en`` free. At the fast corner the kit's
 standard-cell Liberty and the flow's copy differ in the delay and transition tables of ten
-cells by 0.7% at most (0.2% for the scan flop ``sg13g2_sdfrbp_1``, 5% in one constraint
+cells by 0.7% at most (0.3% for the scan flop ``sg13g2_sdfrbp_1``, 5% in one constraint
 entry of ``sg13g2_dfrbpq_1``), in pin capacitances by less than 0.01%, and otherwise in
 power tables (compared table by table), so the Liberty change alone does not explain the
 rise. The cause is not yet traced. Release 1.3 must keep the share under 8% after
