@@ -25,6 +25,10 @@ TIMING_STAGE=cts`` and ``TIMING_STAGE=grt`` (scripts/stage_timing.tcl: one sessi
 mode and corner, the kit's Liberty, the mode's sign-off SDC, parasitics estimated from
 placement or from the global routes).
 
+The flow was run again from synthesis at b6d9327, after the unused SRAM Liberty lists left
+flow/config.mk: every stage figure below, the wirelength and the hold buffers came out
+the same.
+
 Synthesis with the kit's Liberty gave 62,283 cells, 13,261 of them scan flops, which fill
 the fixed core to 53.93% at the floorplan (release 1.1: 54.05%).
 
