@@ -43,8 +43,7 @@ PLACE_INPUTS = $(DST_ROOT)/flow/flow.mk $(KIT_LIB_FILES) $(DST_BUILD)/floorplan.
 
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 OUTLINE_LIBERTY = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-OUTLINE_LEFS = $(foreach m,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
-    RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist,$(SRAM_DIR)/lef/$(m).lef)
+OUTLINE_LEFS = $(foreach m,$(KIT_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 
 .PHONY: synth floorplan place dst-force
 synth: $(DST_BUILD)/synth.odb

@@ -1,29 +1,22 @@
 # the hand-off views read back: the netlist with the SDC of one mode and the SPEF of its RC
 # corner, timed with the Liberty of sign-off, then the view's own Liberty and LEF
+source [file join [file dirname [info script]] check_util.tcl]
 set views $::env(DST_VIEWS)
 set corner $::env(DST_CORNER)
 set mode $::env(DST_MODE)
 set rc [dict get {slow max typ nom fast min} $corner]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set std_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set io_corner [dict get {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-set macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 foreach lef {sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef} {
     read_lef $platform/lef/$lef
 }
-foreach macro $macros {
+foreach macro $::kit_macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$std_corner.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io_corner.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
-}
+read_kit_liberty $corner
 read_verilog $views/dst_chip.v
 link_design dst_chip
 read_sdc $views/dst_chip_$mode.sdc

@@ -14,12 +14,8 @@ foreach name {DST_ODB DST_MODE DST_CORNER DST_PARASITICS} {
 set mode $::env(DST_MODE)
 set corner $::env(DST_CORNER)
 set root [file dirname [file dirname [file normalize [info script]]]]
-set corners {
-    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
-    typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
-if {![dict exists $corners $corner] || $mode ni {func shift capture mbist}
+source $root/scripts/check_util.tcl
+if {$corner ni {slow typ fast} || $mode ni {func shift capture mbist}
     || $::env(DST_PARASITICS) ni {placement global_routing}} {
     puts "FAIL unknown mode, corner or parasitics: $mode $corner $::env(DST_PARASITICS)"
     exit 1
@@ -31,15 +27,7 @@ if {![file exists $::env(DST_ODB)]} {
 read_db $::env(DST_ODB)
 set block [ord::get_db_block]
 
-# the kit's Liberty, as at sign-off
-lassign [dict get $corners $corner] std_corner io_corner sram_corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$std_corner.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io_corner.lib
-foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
-    RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist} {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
-}
+read_kit_liberty $corner
 
 # the flow's layer figures and derates, then the mode's constraints
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
