@@ -9,40 +9,17 @@ usage: python3 scripts/gate_plan.py --plan PLAN.csv --power registers.tsv --unit
 """
 
 import argparse
-import csv
 import re
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from plan_table import WINDOWS, fail, number, read_plan, read_tsv, wildcard  # noqa: E402
 
 # core cycles of a frame at the nominal bit rate, busy and idle
 FRAME_CYCLES = 1354752
 BUSY_CYCLES = 758881
 IDLE_CYCLES = FRAME_CYCLES - BUSY_CYCLES
-WINDOWS = ("process", "input")
-PLAN_FIELDS = ["unit", "gate", "groups", "gates", "kind", "enable", "basis", "reason"]
-
-
-def fail(message):
-    print(f"FAIL gate_plan: {message}")
-    sys.exit(1)
-
-
-def read_tsv(path, key_fields):
-    try:
-        with open(path, newline="") as handle:
-            rows = list(csv.DictReader(handle, delimiter="\t"))
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    if not rows or any(field not in rows[0] for field in key_fields):
-        fail(f"{path}: no rows, or no column among {key_fields}")
-    return rows
-
-
-def number(row, field, path):
-    try:
-        return float(row[field])
-    except (KeyError, TypeError, ValueError):
-        fail(f"{path}: {row.get('group', row.get('row'))}: {field} is not a number ({row.get(field)!r})")
 
 
 def continuous(process, idle):
@@ -80,13 +57,7 @@ def main():
         gate_mw[window] = number(units["u_predict"], "clock_network_mw", path) / gate_count
         totals[window] = number(units["total"], "total_mw", path)
 
-    try:
-        with open(args.plan, newline="") as handle:
-            plan = list(csv.DictReader(handle))
-    except OSError as error:
-        fail(f"cannot read {args.plan}: {error}")
-    if not plan or list(plan[0].keys()) != PLAN_FIELDS:
-        fail(f"{args.plan}: the header is not {','.join(PLAN_FIELDS)}")
+    plan = read_plan(args.plan)
 
     taken = {}
     lines = []
@@ -102,8 +73,7 @@ def main():
         prefix = f"u_core.{entry['unit']}."
         groups = []
         for pattern in entry["groups"].split():
-            # only * is a wildcard, since group names hold brackets
-            wanted = re.compile(re.escape(prefix + pattern).replace(r"\*", ".*") + "$")
+            wanted = re.compile(wildcard(prefix + pattern) + "$")
             found = sorted(name for name in loads if wanted.match(name))
             if not found:
                 fail(f"{args.plan} line {number_in_plan}: {pattern} matches no register group of {entry['unit']}")

@@ -4,42 +4,12 @@
 (scripts/gate_plan.py --tsv)."""
 
 import argparse
-import csv
 import re
 import sys
+from pathlib import Path
 
-WINDOWS = ["process", "input"]
-
-
-def fail(message):
-    print(f"FAIL gate_savings: {message}")
-    sys.exit(1)
-
-
-def read_tsv(path, fields):
-    try:
-        with open(path, newline="") as handle:
-            rows = list(csv.DictReader((line for line in handle if not line.startswith("#")), delimiter="\t"))
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    if not rows:
-        fail(f"{path}: no rows")
-    # runs/power_1_2_groups.tsv names the windows' group power process_mw and input_mw
-    for row in rows:
-        for window in WINDOWS:
-            if f"{window}_sum_mw" not in row and f"{window}_mw" in row:
-                row[f"{window}_sum_mw"] = row[f"{window}_mw"]
-    missing = [field for field in fields if field not in rows[0]]
-    if missing:
-        fail(f"{path}: no column {', '.join(missing)}")
-    return rows
-
-
-def value(row, field, path):
-    try:
-        return float(row[field])
-    except (TypeError, ValueError):
-        fail(f"{path}: {field} of {row.get('group', row.get('gate'))} is not a number")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from plan_table import WINDOWS, fail, number, read_plan, read_tsv, wildcard  # noqa: E402
 
 
 def main():
@@ -56,11 +26,7 @@ def main():
     after = {row["group"]: row for row in read_tsv(args.after, fields)}
     expected = read_tsv(args.expected, ["unit", "gate", "gates"] + [f"{window}_{kind}" for window in WINDOWS
                                                                     for kind in ("on", "saving_mw")])
-    try:
-        with open(args.plan, newline="") as handle:
-            plan = list(csv.DictReader(handle))
-    except OSError as error:
-        fail(f"cannot read {args.plan}: {error}")
+    plan = read_plan(args.plan)
     if len(plan) != len(expected):
         fail(f"{len(plan)} plan rows against {len(expected)} expected rows")
 
@@ -73,7 +39,7 @@ def main():
         groups = []
         renamed = []
         for pattern in entry["groups"].split():
-            wanted = re.compile(re.escape(prefix + pattern).replace(r"\*", ".*") + "$")
+            wanted = re.compile(wildcard(prefix + pattern) + "$")
             found = sorted(name for name in before if wanted.match(name))
             if not found:
                 fail(f"{pattern} matches no register group of {entry['unit']} in {args.before}")
@@ -81,19 +47,19 @@ def main():
             # a register that the gates moved into a generate scope, one copy for each gate
             now_found = sorted(name for name in after if wanted.match(name))
             if not now_found:
-                scoped = re.compile(re.escape(prefix) + r"[^.]+\." + re.escape(pattern).replace(r"\*", ".*") + "$")
+                scoped = re.compile(re.escape(prefix) + r"[^.]+\." + wildcard(pattern) + "$")
                 now_found = sorted(name for name in after if scoped.match(name))
             if not now_found:
                 fail(f"{pattern} of {entry['unit']} has no row in {args.after}")
             renamed += now_found
         line = {"unit": entry["unit"], "gate": entry["gate"], "gates": entry["gates"]}
         for window in WINDOWS:
-            was = sum(value(before[name], f"{window}_sum_mw", args.before) for name in groups)
-            now = sum(value(after[name], f"{window}_sum_mw", args.after) for name in renamed)
+            was = sum(number(before[name], f"{window}_sum_mw", args.before) for name in groups)
+            now = sum(number(after[name], f"{window}_sum_mw", args.after) for name in renamed)
             line[f"{window}_before"] = was
             line[f"{window}_after"] = now
             line[f"{window}_measured"] = was - now
-            line[f"{window}_expected"] = value(planned, f"{window}_saving_mw", args.expected)
+            line[f"{window}_expected"] = number(planned, f"{window}_saving_mw", args.expected)
             totals[f"{window}_measured"] += was - now
             totals[f"{window}_expected"] += line[f"{window}_expected"]
         lines.append(line)
