@@ -1,5 +1,4 @@
-"""The clock-gate plan and the power and load tables it is weighed against, read the same way
-for scripts/gate_plan.py and scripts/gate_savings.py."""
+# readers of the clock-gate plan and of the tables it is weighed against
 
 import csv
 import re
