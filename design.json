@@ -77,7 +77,8 @@
       "+test=resets +seed=1",
       "+test=ring",
       "+test=deadline +seed=3",
-      "+test=tap"
+      "+test=tap",
+      "+test=mixed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -76,15 +76,6 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=mbist_faults"]
 
-# one coded frame with a channel of order 80 at the shortest bit period, compared byte for
-# byte with the model, so that the correlation lags above 63 count
-[[extra_bench]]
-top = "dst_chip_extra_tb"
-files = ["tests/bench/dst_chip_extra_tb.sv"]
-inc = []
-timescale = "1ns/1ps"
-plusargs = ["+test=mixed"]
-
 # output pads drive the 10 pF board load, tdo 9.5 pF; their Liberty caps the pad pin near
 # 2.1 pF, while the delay tables reach 10 pF and more
 # scan stitched by the flow: compared in functional mode, with the scan ports left out

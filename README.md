@@ -149,10 +149,11 @@ finding or a failing test, named in its commit.
 Closed, with the checks that show it:
 - specification (doc/), reference model and its own decoder, checked against ffmpeg's DST decoder;
 - RTL of every unit, frozen as above;
-- the chip testbench: six runs in 31.2 s of simulation (budget 40 s), passing on the RTL
+- the chip testbench: the six runs of release 1.3 passing on the RTL
   and, from random and all-ones starts, on the synthesized and final netlists, with the
   coverage and mutant bars met, and a fault test in which MBIST finds a planted fault at
-  one macro of each kind;
+  one macro of each kind; the mixed run, added after release 1.3, has passed on the RTL
+  only;
 - constraints for the four modes, with timing met in every mode and corner after extraction;
 - the flow from synthesis to a GDS with seal ring and fill, with an ECO stage on the
   routed database, each stage saving its database and rerunning only when its inputs
@@ -270,8 +271,9 @@ Known weaknesses, found by analysis and not by a failing check:
   nets' Metal2 along its whole length, and the held-net routing relies on the router
   extending a special segment by half its width; both were found by failing routes, and
   a later OpenROAD may need them again;
-- on the gated RTL six mutants survive the chip bench and its fault test, and the extra
-  chip bench catches one of them (9, lag 63's counter gate, which needs an order above 63);
+- on the gated RTL six mutants survive the six runs of release 1.3 and the fault test, and
+  the chip testbench's mixed run catches one of them (9, lag 63's counter gate, which needs
+  an order above 63);
   the other five, 16 (the acf RAM's blocking during MBIST), 20 (the coder's bit counter's
   top bit), 25 (the filter's FLUSH2 state in the symbol read), 29 (the coder's
   `bits_final`) and 91 (`ob_last1` without reset), with 110 (the table request
@@ -283,6 +285,10 @@ Known weaknesses, found by analysis and not by a failing check:
   the netlist's equivalence with the RTL would carry the mistake; the register block's
   unit testbench in `make signoff` catches both (two bad copies of the RTL in `make
   check-cases`), and no mutant of sign-off's draw fell in that code;
+- the seven runs of the chip testbench take 71 s of simulation on this machine (workload
+  39.4 s, deadline 14.5 s, mixed 11.5 s, resets 2.7 s, mbist 1.4 s, ring 1.1 s, tap 0.1 s)
+  against the budget of 40 s, which the six runs of release 1.3 already exceeded (59 s), so
+  sign-off's netlist simulations and mutants take longer than planned;
 - mutant 23 is caught only because the second workload frame's data put a coder stall
   within two symbols of the window that shows it, so a change of pipeline depth or
   output buffering can move it out;
