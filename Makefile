@@ -36,7 +36,7 @@ check-floorplan: place
 	$(CHECK_FLOORPLAN)
 
 # the bench and the flow run side by side
-ci: check-model power-cases check-idle-hold
+ci: check-model power-cases check-idle-hold check-survivors survivor-cases
 	$(MAKE) --no-print-directory -j2 bench ci-flow
 
 ci-flow: check-floorplan early
@@ -209,7 +209,7 @@ kit-lvs-blackbox: $(VIEW).gds $(VIEW)_lvs.cdl
 # each own check seen to fail on its bad input
 check-cases: check-scan $(CHECKS)/ir/activity/done finish $(VIEW)_pins.csv $(VIEW).gds $(FINGERPRINT)
 	mkdir -p $(CHECKS)/cases
-	$(MAKE) --no-print-directory idle-hold-cases power-cases
+	$(MAKE) --no-print-directory idle-hold-cases power-cases survivor-cases
 	cd $(DST_ROOT) && ! DST_ODB=$(DST_BUILD)/final.odb DST_MODE=func DST_CORNER=slow DST_SPEF=$(VIEW)_max.spef \
 	    DST_EXTRA_SDC=tests/cases/gate_enable_slow.sdc $(OPENROAD) -exit -no_init scripts/gate_timing.tcl \
 	    > $(CHECKS)/cases/gate_enable_slow.log 2>&1

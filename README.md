@@ -319,6 +319,7 @@ and ffmpeg (Debian package) for the model check.
 | `make power-windows`, `make power-plan` | sign-off's power and IR in the processing and input windows and over the whole run, then the power by unit, class and register group, the register groups' load fractions and the gate plan's expected saving |
 | `make fingerprint` | the fingerprint of the final database and GDS, for a later metal-only revision |
 | `make check-idle-hold`, `make idle-hold-cases` | the proofs that the filter's, solver's and packer's idle-hold registers are never read while held (SymbiYosys), and the weakened enables that must fail them |
+| `make check-survivors`, `make survivor-cases` | the proof that mutant 91 (`ob_last1` left out of the reset) changes no coder output while `out_valid` is high (SymbiYosys), and a coder copy whose stale `ob_last1` reaches `out_last`, which must fail it |
 | `make gate-timing TIMING_STAGE=grt`, `make check-gate-timing` | setup and hold at every clock gate's enable pin in the four modes at the slow and fast corners, on a stage's database or on the final one with the extracted views |
 | `make check-power-input`, `make check-continuous-power`, `make power-cases` | sign-off's power in the input window, the continuous-operation power from it and the processing window (at most 50.85 mW), and the script's bad inputs |
 | `make gate-activity` | each clock gate's on fraction in the input and processing windows of the workload run on the RTL |
