@@ -227,10 +227,11 @@ Open for release 1.3, which is not signed off (signoff/pending):
   one clock pin under the solver's datapath gate sees 171.83 ps of slew at the typical
   corner (limit 150 ps); delay cells ahead of the port gates in the clock-tree stage and a
   stronger leaf driver in the ECO stage are the fixes, not yet built;
-- at a release only the chip testbench counts for the mutant bar, and it catches 24 of 30
-  (80%) of the gated RTL's draw; the chip testbench is held for the release, and the five
-  survivors it misses cannot be shown at the ports (runs/release_1_3.rst), so `signoff run
-  --release` fails on them whatever the layout;
+- at a release only the chip testbench counts for the mutant bar. The six runs of release
+  1.3 catch 24 of 30 (80%) of the gated RTL's draw, and with the mixed run 25 of 30
+  (83.3%), still under the bar of 85%, because mutant 14 is caught only by the fault test
+  and the four survivors below cannot be shown at the ports, so `signoff run --release`
+  fails on them whatever the layout;
 - the filter's bank gates set the clock skew (2.51 ns at the slow corner at global route),
   since the tree builder puts the gates on its macro tree and builds each gated branch on
   its own; hooks that balance the branches after the tree did not lower it;
@@ -271,15 +272,19 @@ Known weaknesses, found by analysis and not by a failing check:
   nets' Metal2 along its whole length, and the held-net routing relies on the router
   extending a special segment by half its width; both were found by failing routes, and
   a later OpenROAD may need them again;
-- on the gated RTL six mutants survive the six runs of release 1.3 and the fault test, and
-  the chip testbench's mixed run catches one of them (9, lag 63's counter gate, which needs
-  an order above 63);
-  the other five, 16 (the acf RAM's blocking during MBIST), 20 (the coder's bit counter's
-  top bit), 25 (the filter's FLUSH2 state in the symbol read), 29 (the coder's
-  `bits_final`) and 91 (`ob_last1` without reset), with 110 (the table request
-  without reset) in control logic, were probed in a copy of the RTL and change no output
-  that a port can show (runs/release_1_3.rst); before the gates, mutants 13 and 90, the
-  ring RAM wrapper's BIST port select, were caught only by the fault test;
+- on the gated RTL, with the mixed run in the chip testbench and the fault test beside it,
+  four mutants of the draw over all modules survive, 16 (the acf RAM's blocking during
+  MBIST), 20 (the coder's bit counter's top bit), 25 (the filter's FLUSH2 state in the
+  symbol read) and 29 (the coder's `bits_final`), and two in control logic, 91 (`ob_last1`
+  without reset) and 110 (the table request without reset); 91 is proved to change no
+  coder output while `out_valid` is high (`make check-survivors`), and the others, with 14
+  (ring RAM 2's BIST port select, which only the fault test catches), were probed in a
+  copy of the RTL with random receiver stalls from a frame's first byte to its last, MBIST
+  starts refused through a frame, a frame after MBIST and core resets in the analysis and
+  in pass 2, and no port showed them; a fault-free ring RAM passes its march whether or
+  not it takes part, and the framer writes every ring word before it is read, which covers
+  14, and the other reasons are in runs/release_1_3.rst; before the gates, mutants 13 and
+  90, the same BIST port select, were caught only by the fault test;
 - the chip bench cannot reach ERROR_COUNT's saturation (2^24 deadline errors), so a
   mistake in the saturation compare or in the clear while saturated would pass it, and
   the netlist's equivalence with the RTL would carry the mistake; the register block's
