@@ -399,7 +399,7 @@ TIMING_DIR = $(DST_BUILD)/timing
 TIMING_RUNS = $(foreach mode,func shift capture mbist,$(foreach corner,slow fast,$(mode)_$(corner))) func_typ
 .PHONY: stage-timing
 stage-timing: $(foreach run,$(TIMING_RUNS),$(TIMING_DIR)/$(TIMING_STAGE)_$(run).log)
-	grep -h '^timing\|^clock\|^power' $^
+	grep -h '^timing\|^clock\|^power\|^slew\|^port \|^budget' $^
 
 $(TIMING_DIR)/$(TIMING_STAGE)_%.log: $(DST_BUILD)/$(TIMING_STAGE).odb $(DST_ROOT)/scripts/stage_timing.tcl
 	mkdir -p $(TIMING_DIR)

@@ -63,7 +63,7 @@ SEAL_FILL_SETTINGS = -rd keepout=$(KEEPOUT_UM) -rd core="$(call dst_outline,CORE
     -rd die="$(call dst_outline,DIE_AREA)"
 
 CTS_INPUTS = $(KIT_LIB_FILES) $(DST_BUILD)/place.odb $(DST_BUILD)/floorplan.sdc $(SDC_INPUTS) \
-    $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl figures.tcl scan_util.tcl cts.tcl)
+    $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl figures.tcl scan_util.tcl clock_util.tcl cts.tcl)
 GRT_INPUTS = $(KIT_LIB_FILES) $(DST_BUILD)/cts.odb $(DST_BUILD)/cts.sdc \
     $(addprefix $(DST_ROOT)/flow/,config.mk parasitics.tcl figures.tcl grt.tcl grt_antenna.tcl)
 ROUTE_INPUTS = $(KIT_LIB_FILES) $(DST_BUILD)/grt.odb $(DST_BUILD)/grt.sdc \

@@ -7,6 +7,8 @@ source $::env(DST_FLOW_SDC)
 
 # clock arrival helpers that come with the sign-off tool
 source /opt/signoff/sdc.tcl
+source $::env(DST_ROOT)/flow/scan_util.tcl
+source $::env(DST_ROOT)/flow/clock_util.tcl
 estimate_parasitics -placement
 
 # clock arrival at a pin, slow corner, in ns
@@ -27,73 +29,127 @@ proc dst_mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# registers loaded by nets, directly or through buffers
-proc dst_loading_registers {nets} {
-    set found {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} {
-                continue
-            }
-            set sink [$load getInst]
-            set master [[$sink getMaster] getName]
-            if {[string match sg13g2_*df* $master]} {
-                lappend found [$sink getName]
-            } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
-                lappend nets [[$sink findITerm X] getNet]
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
-
-# leaf buffers that legalization left far from their sinks, beside a macro for instance,
-# drive long wires whose slew breaks the clock limit; each such group of sinks gets a
-# buffer of its own at its centre
+# sinks far from their clock buffer. The tree builder hangs a register that stands apart
+# from the rest of its gate's registers, often beside the macro that it feeds, on the nearest
+# branch of that gate's tree, up to 530 um away, and the bare wire then breaks the clock-pin
+# slew limit at the typical corner. Such sinks are grouped, 8 at most within 100 um like the
+# leaf clusters, and each group gets a buffer of its own at its centre, under every gate and
+# on the free tree alike.
 set dbu [$block getDbUnitsPerMicron]
 set leaf_reach [expr {150.0 * $dbu}]
+set group_span [expr {100.0 * $dbu}]
 set leaf_buffers 0
+set far_sinks 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+        set output [$inst findITerm GCLK]
+    } elseif {[regexp {^(clkbuf_|clock_leaf)} [$inst getName]]} {
+        set output [$inst findITerm X]
+    } else {
         continue
     }
-    set net [[$inst findITerm X] getNet]
+    set net [$output getNet]
     if {$net eq "NULL"} {
         continue
     }
     lassign [$inst getLocation] driver_x driver_y
     set far {}
-    set sum_x 0.0
-    set sum_y 0.0
     foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set sink [$load getInst]
+        if {[[$sink getMaster] isBlock] || [regexp {^sg13g2_(buf|inv|dlygate)} [[$sink getMaster] getName]]} {
+            continue
+        }
+        lassign [$sink getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+            lappend far [list $x $y [sta::find_pin [$sink getName]/[[$load getMTerm] getName]]]
+        }
+    }
+
+    # greedy groups, each around the first sink left in x order
+    set far [lsort -integer -index 0 $far]
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed_x seed_y
+        set group {}
+        set rest {}
+        foreach sink $far {
+            lassign $sink x y
+            if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $group_span} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        set far $rest
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach sink $group {
+            lassign $sink x y pin
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins $pin
+        }
+        set x [expr {$sum_x / [llength $group] / $dbu}]
+        set y [expr {$sum_y / [llength $group] / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_leaf -net_name clock_leaf_net
+        incr leaf_buffers
+        incr far_sinks [llength $group]
+    }
+}
+utl::info FLW 857 "$leaf_buffers buffers beside $far_sinks sinks far from their clock buffer"
+
+# a leaf buffer or gate whose net still reaches far, to the new buffers among others, drives
+# it from an sg13g2_buf_16, since an sg13g2_buf_4 on 300 um of wire gave 158 ps at the
+# typical corner at the nearest clock pin of its net
+set buf_16 [[ord::get_db] findMaster sg13g2_buf_16]
+set strong_drivers 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set is_gate [string match sg13g2_*lgcp* $master]
+    if {!$is_gate && ![regexp {^(clkbuf_|clock_leaf)} [$inst getName]]} {
+        continue
+    }
+    if {$master eq "sg13g2_buf_16"} {
+        continue
+    }
+    set net [[$inst findITerm [expr {$is_gate ? "GCLK" : "X"}]] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    set loads {}
+    set reach 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
             continue
         }
         lassign [[$load getInst] getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
-            lappend far [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+        lappend loads [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
     }
-    if {[llength $far] < 2} {
+    if {$reach <= $leaf_reach} {
         continue
     }
-    set x [expr {$sum_x / [llength $far] / $dbu}]
-    set y [expr {$sum_y / [llength $far] / $dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location [list $x $y] \
-        -buffer_name clock_leaf -net_name clock_leaf_net
-    incr leaf_buffers
+    if {$is_gate} {
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+            -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+            -buffer_name gate_drive -net_name gate_drive_net
+    } else {
+        $inst swapMaster $buf_16
+    }
+    incr strong_drivers
 }
-utl::info FLW 857 "$leaf_buffers buffers beside leaf sinks far from their clock buffer"
+utl::info FLW 859 "$strong_drivers clock drivers of far-reaching nets made sg13g2_buf_16"
 estimate_parasitics -placement
 
 # sram clock pins against the registers that capture their read data: a macro clocked
 # late eats into the read path, which is the tightest in the design, and one clocked
 # early takes the same time from its address and write data
-source $::env(DST_ROOT)/flow/scan_util.tcl
 set halo $::env(MACRO_HALO_UM)
 set balance_tolerance 0.15
 set macro_buffers 0
@@ -174,43 +230,136 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 utl::info FLW 856 "$macro_buffers buffers and delay cells ahead of macro clock pins"
 
-# registers on port paths against the mean arrival of their clock
-set port_groups {
-    clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-         scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-         out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6] out_data[7]
-         out_valid out_error out_clk}
-    ring_clk {ring_din ring_dout}
-    tck {tms tdi tdo}
-}
-dict for {clock ports} $port_groups {
+# registers on port paths against the mean arrival of their clock. A gated branch with few
+# registers, such as the output port's byte and divider gates, comes out short, so its data
+# and forwarded clock leave early. Where the whole branch is early, delay cells ahead of the
+# gate's clock pin, with a buffer at the pin for the slew as at the macros, bring it to the
+# mean; a register that is early on its own gets them at its own clock pin. Sign-off allows 0.5 ns, and the aim is
+# within 0.1 ns at the slow corner so that the typical and fast corners stay inside 0.4 ns.
+set port_tolerance 0.1
+set port_cells 0
+dict for {clock ports} [dst_port_groups] {
+    set registers [dst_port_registers $block $ports]
     set mean [mean_clock_arrival $clock slow]
-    set registers {}
-    foreach port $ports {
-        set bterm [$block findBTerm $port]
-        if {[$bterm getIoType] eq "INPUT"} {
-            lassign [dst_pad_net $block $port p2c] pad pin
-            lappend registers {*}[dst_loading_registers [list [$pin getNet]]]
-        } else {
-            # the launching register, through buffers and inverters
-            lassign [dst_pad_net $block $port c2p] pad pin
-            set driver [dst_driver [$pin getNet]]
-            while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
-                set driver [dst_driver [[[$driver getInst] findITerm A] getNet]]
+
+    # a late register, deep in a large gate's tree such as a filter bank's, is fed by a
+    # buffer of its own from the lowest level of that tree that still arrives early enough
+    foreach name $registers {
+        set latency [dst_latency $name/CLK $clock]
+        if {$latency eq "" || $latency - $mean < $port_tolerance} {
+            continue
+        }
+
+        # a falling-edge register moves with the inverter of its own in front of it
+        set clock_iterm [[$block findInst $name] findITerm CLK]
+        set driver [dst_driver [$clock_iterm getNet]]
+        if {$driver ne "NULL" && [string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]
+                && [llength [[$clock_iterm getNet] getITerms]] == 2} {
+            set clock_iterm [[$driver getInst] findITerm A]
+            set driver [dst_driver [$clock_iterm getNet]]
+        }
+        set source_net ""
+        while {$driver ne "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            set input [[$driver getInst] findITerm A]
+            set arrival [dst_latency [[$driver getInst] getName]/A $clock]
+            if {$arrival eq ""} {
+                break
             }
-            if {$driver ne "NULL" && [[$driver getInst] findITerm CLK] ne "NULL"} {
-                set source [[$driver getInst] getName]
-                lappend registers $source
-                set latency [dst_latency $source/CLK $clock]
+            if {$mean - $arrival > 0.15 && [llength [[$input getNet] getITerms]] < 8} {
+                set source_net [$input getNet]
+                break
+            }
+            set driver [dst_driver [$input getNet]]
+        }
+        if {$source_net eq ""} {
+            utl::warn FLW 863 "$name: late by [format %.3f [expr {$latency - $mean}]] ns, no earlier net in its tree"
+            continue
+        }
+        lassign [[$clock_iterm getInst] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta::find_pin [[$clock_iterm getInst] getName]/[[$clock_iterm getMTerm] getName]]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name port_clock_early -net_name port_clock_early_net
+        set new [[dst_driver [$clock_iterm getNet]] getInst]
+        set new_input [$new findITerm A]
+        $new_input disconnect
+        $new_input connect $source_net
+        estimate_parasitics -placement
+        utl::info FLW 864 [format "%-45s late by %.3f ns, now fed from %s at %+.3f ns" $name \
+            [expr {$latency - $mean}] [$source_net getName] [expr {[dst_latency $name/CLK $clock] - $mean}]]
+        incr port_cells
+    }
+
+    # early registers by the branch that feeds them
+    set branches [dict create]
+    foreach name $registers {
+        set latency [dst_latency $name/CLK $clock]
+        if {$latency eq "" || $latency - $mean > -$port_tolerance} {
+            continue
+        }
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        set gate [dst_gate_above $clock_pin]
+        set branch $name/CLK
+        if {$gate ne "NULL"} {
+            set arrivals {}
+            foreach register [dst_loading_registers [list [[$gate findITerm GCLK] getNet]]] {
+                set latency [dst_latency $register/CLK $clock]
                 if {$latency ne ""} {
-                    utl::info FLW 854 [format "%-10s launched by %-40s at %6.3f ns" $port $source $latency]
+                    lappend arrivals $latency
                 }
             }
+            if {[llength $arrivals] && [dst_mean $arrivals] - $mean < -$port_tolerance} {
+                set branch [$gate getName]/CLK
+            }
         }
+        dict lappend branches $branch $name
     }
+
+    dict for {branch members} $branches {
+        set chain_pin [sta::find_pin $branch]
+        set branch_inst [[sta::sta_to_db_pin $chain_pin] getInst]
+        lassign [$branch_inst getLocation] x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        set before {}
+        foreach name $members {
+            lappend before [dst_latency $name/CLK $clock]
+        }
+        set cells {}
+        foreach step {0 1 2 3 4 5 6 7} {
+            set arrivals {}
+            foreach name $members {
+                lappend arrivals [dst_latency $name/CLK $clock]
+            }
+            set gap [expr {$mean - [dst_mean $arrivals]}]
+            if {$step == 0} {
+                set cell sg13g2_buf_4
+            } elseif {$gap < $port_tolerance} {
+                break
+            } elseif {$gap > 0.5} {
+                set cell sg13g2_dlygate4sd3_1
+            } else {
+                set cell sg13g2_dlygate4sd1_1
+            }
+            insert_buffer -buffer_cell $cell -load_pins [list $chain_pin] -location [list $x $y] \
+                -buffer_name port_clock_delay -net_name port_clock_delay_net
+            set new [[dst_driver [[sta::sta_to_db_pin $chain_pin] getNet]] getInst]
+            set chain_pin [sta::find_pin [$new getName]/A]
+            lappend cells $cell
+            incr port_cells
+            estimate_parasitics -placement
+        }
+        set after {}
+        foreach name $members {
+            lappend after [dst_latency $name/CLK $clock]
+        }
+        utl::info FLW 855 [format "%-45s %2d port registers %+.3f ns from the mean, now %+.3f ns over %s" \
+            $branch [llength $members] [expr {[dst_mean $before] - $mean}] [expr {[dst_mean $after] - $mean}] $cells]
+    }
+
+    set mean [mean_clock_arrival $clock slow]
     set worst 0.0
     set worst_name ""
-    foreach name [lsort -unique $registers] {
+    foreach name $registers {
         set latency [dst_latency $name/CLK $clock]
         if {$latency ne "" && abs($latency - $mean) > abs($worst)} {
             set worst [expr {$latency - $mean}]
@@ -218,8 +367,9 @@ dict for {clock ports} $port_groups {
         }
     }
     utl::info FLW 853 [format "%-8s mean arrival %6.3f ns, %d port registers, farthest %s at %+.3f ns" \
-        $clock $mean [llength [lsort -unique $registers]] $worst_name $worst]
+        $clock $mean [llength $registers] $worst_name $worst]
 }
+utl::info FLW 858 "$port_cells buffers and delay cells ahead of port register branches"
 
 # repair against the built tree; slew and load again after it, since a hold cell can end
 # up driving a long wire

@@ -6,8 +6,10 @@
 # mode and one corner per session, because with several corners loaded a generated clock's
 # latency mixes them. Prints setup and hold slack, hold endpoints below the margin, and for
 # each clock from a port its cells by kind, clock gates, insertion delay, skew and the worst
-# pairs with the branch of each register; at the typical corner also the clock network's
-# power with the tool's default activity. Exits 1 on anything it cannot read.
+# pairs with the branch of each register, the worst clock-pin slew under each kind of gate,
+# the offset of each port register from its clock's mean arrival, and the output
+# port's slack against its forwarded clock; at the typical corner
+# also the clock network's power with the tool's default activity. Exits 1 on anything it cannot read.
 foreach name {DST_ODB DST_MODE DST_CORNER DST_PARASITICS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL $name is not set"
@@ -79,7 +81,7 @@ proc report_text {args} {
 # kind of a clock cell by the name the tree builder, repair or cts.tcl gave it
 proc cell_kind {name} {
     foreach {pattern kind} {clkbuf_leaf_* leaf clkbuf_0_* root clkbuf_* level clkload* dummy
-        delaybuf* balance wire* repair clock_leaf* far_leaf macro_clock_delay* macro} {
+        delaybuf* balance wire* repair clock_leaf* far_leaf macro_clock_delay* macro port_clock_delay* port gate_drive* drive port_clock_early* port} {
         if {[string match $pattern $name]} {
             return $kind
         }
@@ -157,7 +159,13 @@ proc clock_branch {iterm} {
             break
         }
         incr depth
-        set net [[$inst findITerm A] getNet]
+
+        # a divider's register or a mux heads a branch of its own
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return [list [$inst getName] $depth]
+        }
+        set net [$input getNet]
     }
     return [list root $depth]
 }
@@ -277,6 +285,91 @@ foreach clock [sta::sort_by_name [all_clocks]] {
         }
     }
 }
+
+# clock-pin slew under each kind of gate, a kind being the gate's name without its indices
+set slews [dict create]
+set clock_pins [sta::all_registers -clock_pins]
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        lappend clock_pins [sta::find_pin [$inst getName]/CLK]
+    }
+}
+foreach pin $clock_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) * 1e3}]
+    set kind [regsub -all {\\?\[\d+\\?\]} [lindex [clock_branch $iterm] 0] {[*]}]
+    if {![dict exists $slews $kind] || $slew > [lindex [dict get $slews $kind] 0]} {
+        dict set slews $kind [list $slew [pin_name $iterm] [expr {[dict exists $slews $kind] ? [lindex [dict get $slews $kind] 2] + 1 : 1}]]
+    } else {
+        dict set slews $kind [lreplace [dict get $slews $kind] 2 2 [expr {[lindex [dict get $slews $kind] 2] + 1}]]
+    }
+}
+if {![dict size $slews]} {
+    puts "FAIL no clock pin found for the slew list"
+    exit 1
+}
+set kinds_by_slew {}
+dict for {kind row} $slews {
+    lappend kinds_by_slew [list $kind {*}$row]
+}
+foreach row [lsort -real -decreasing -index 1 $kinds_by_slew] {
+    lassign $row kind slew pin count
+    puts [format "slew %s: %-45s worst clock-pin slew %6.1f ps at %s (%d pins)" $stage $kind $slew $pin $count]
+}
+
+# registers on port paths against the mean arrival of their clock, as sign-off measures it
+source $root/flow/scan_util.tcl
+source $root/flow/clock_util.tcl
+source /opt/signoff/sdc.tcl
+dict for {clock ports} [dst_port_groups] {
+    if {[catch {set mean [expr {[mean_clock_arrival $clock] }]} message] || $mean == 0.0} {
+        puts "port $stage $clock: not propagated in this mode"
+        continue
+    }
+    set offsets {}
+    foreach name [dst_port_registers $block $ports] {
+        set pin [sta::find_pin $name/CLK]
+        set vertex [lindex [$pin vertices] 0]
+        set arrivals [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+        if {![dict exists $arrivals $clock]} {
+            continue
+        }
+        set latency [sta::time_sta_ui [lindex [dict get $arrivals $clock] 1]]
+        lappend offsets [list [expr {$latency - $mean}] $name]
+    }
+    if {![llength $offsets]} {
+        puts "FAIL port $stage $clock: no port register reached"
+        exit 1
+    }
+    set offsets [lsort -real -index 0 $offsets]
+    set farthest [expr {abs([lindex $offsets 0 0]) > abs([lindex $offsets end 0]) ? [lindex $offsets 0] : [lindex $offsets end]}]
+    puts [format "port %s %s: mean arrival %.3f ns, %d port registers from %+.3f to %+.3f ns, farthest %s" \
+        $stage $clock $mean [llength $offsets] [lindex $offsets 0 0] [lindex $offsets end 0] [lindex $farthest 1]]
+    foreach row $offsets {
+        puts [format "port register %s %s: %+.3f ns %s" $stage $clock {*}$row]
+    }
+}
+
+# the output port's budget against the forwarded clock, which moves with its data
+set setup_slack ""
+set hold_slack ""
+foreach port [get_ports {out_data* out_valid out_error}] {
+    foreach {property name} {slack_max setup_slack slack_min hold_slack} {
+        set value [get_property $port $property]
+        if {![string is double -strict $value]} {
+            puts "FAIL [get_name $port]: $property unread ($value)"
+            exit 1
+        }
+        if {[set $name] eq "" || $value < [set $name]} {
+            set $name $value
+        }
+    }
+}
+puts [format "budget %s: out_data, out_valid and out_error against out_clk, setup slack %.3f ns, hold slack %.3f ns" \
+    $stage $setup_slack $hold_slack]
 
 # clock network power with the default activity, at the typical corner only
 if {$corner eq "typ"} {
