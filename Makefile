@@ -46,7 +46,7 @@ ci-flow: check-floorplan early
 # in signoff/pending. The kit master comparison comes first, with the views
 OWN_CHECKS = check-final check-routed check-spares check-decap check-revision check-keepout-gds check-ir check-scan \
     check-reset check-mbist-faults check-bondout check-unit check-views check-power-input check-gate-timing \
-    check-idle-hold
+    check-idle-hold check-survivors
 OWN_CHECK_CORES = 4
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
