@@ -16,7 +16,8 @@ release 1.2 gave DR26 to DR30, and the review of the plan for the power recovery
 release 1.3 gave DR31 to DR35.
 
 The chip testbench runs are named workload (with receiver stalls on its second frame),
-mbist, resets, ring, deadline (with an incompressible frame sent plain) and tap. The tone
+mbist, resets, ring, deadline (with an incompressible frame sent plain), tap and mixed
+(channel 5 at order 80 at the shortest bit period). The tone
 levels of the second workload frame were chosen by simulation so that a coder stall falls
 in the last symbol slots of pass 2, where the end of the pass must wait for the symbols
 still in the filter pipeline.
@@ -32,7 +33,10 @@ SIGNOFF PASS with every own check passing, and by the release run on that build 
 record "Release 1.1"). DR26 to DR30 are covered by the clean pass of release 1.2, ``make
 signoff`` from a clean checkout of commit 5e9a476, which built the base from commit
 7dff023 and ended SIGNOFF PASS with every own check passing, and by the release run on
-that build (run record "Release 1.2").
+that build (run record "Release 1.2"). DR31 to DR35 are covered by the second clean pass
+of release 1.3, ``make signoff`` from a clean checkout of commit 9e931ea, whose sign-off,
+run again at commit e58aa70 with the two resolved pending rows removed, ended SIGNOFF PASS
+(run record "Release 1.3", section Second pass).
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +361,7 @@ that build (run record "Release 1.2").
      - the chip testbench's IDCODE and ID reads (tap and ring runs) on the revision 3 RTL
        in the continuous integration, and the TAP and register unit testbenches; on the
        final netlist (sign-off gatesim) and by ``check-revision`` on the database of the
-       release 1.3 clean pass (run record "Release 1.3")
+       release 1.3 clean passes (run record "Release 1.3")
    * - DR32
      - A new mutant survivor stops the release. At a release only the chip testbench
        counts, and 26 of 30 meets the 85% bar with no mutant to spare. A mutant that holds
@@ -371,10 +375,13 @@ that build (run record "Release 1.2").
        listed, the design is not changed to remove it, and release 1.3 is not signed off
        while it is open.
      - ``signoff run --only mutants`` on the gated RTL before layout (25 of 30 with the
-       fault bench, 80% by the chip testbench alone); an extra chip bench written after it
-       catches the one survivor that the ports can show (26 of 30), and the five left are
-       shown unreachable from the ports; at a release the chip testbench alone stays under
-       the bar (run record "Release 1.3")
+       fault bench, 80% by the chip testbench alone); the mixed run, added to the chip
+       testbench for the second pass, catches the one survivor that the ports can show (25
+       of 30, 83.3%, by the chip testbench alone, 26 of 30 with the fault bench); probe runs
+       of back-pressure, refused MBIST starts and resets showed none of the others, and
+       mutant 91 is proved to change no output (``make check-survivors``); at a release the
+       chip testbench alone stays under the bar (run record "Release 1.3", section Second
+       pass)
    * - DR33
      - The metal revision's checks on a new base. The ``[frozen]`` table of release 1.2
        (no cell added, removed, resized or moved, 32 nets rerouted), its fingerprint
@@ -385,7 +392,7 @@ that build (run record "Release 1.2").
        kit's Liberty and goals on power. Its fingerprint is taken, not compared.
      - ``signoff/dst_chip.toml`` without the ``[frozen]`` table and ``make signoff``
        without the comparisons against release 1.1, in the continuous integration's early
-       checks on the full flow's placement; the release 1.3 clean pass, whose sign-off ran
+       checks on the full flow's placement; both clean passes of release 1.3, whose sign-off ran
        without the ``[frozen]`` table (run record "Release 1.3")
    * - DR34
      - The 20% weighted by a start-up. Over the whole workload run the processing units
@@ -397,7 +404,7 @@ that build (run record "Release 1.2").
        and 0.44 of the input-phase power, with the processing-phase power not above
        release 1.2's. Both windows are measured on release 1.2 first.
      - sign-off's power check in both windows on the release 1.2 build (run record "Power
-       of release 1.2 in two windows") and on the release 1.3 clean pass, with
+       of release 1.2 in two windows") and on both clean passes of release 1.3, with
        ``scripts/continuous_power.py`` in ``make signoff`` (run record "Release 1.3")
    * - DR35
      - Sign-off's IR bar stands for the run average. The plan and the specification say
@@ -410,4 +417,4 @@ that build (run record "Release 1.2").
        check.
      - ``signoff run --only power,ir`` with the window on the release 1.2 build (run
        record "Power of release 1.2 in two windows"); sign-off ir and ``check-ir`` in its
-       three modes on the release 1.3 clean pass (run record "Release 1.3")
+       three modes on both clean passes of release 1.3 (run record "Release 1.3")

@@ -246,3 +246,25 @@ removes.
      - not run
      - 58,133 (outline count)
      - 1.582
+   * - :doc:`release_1_3`, clock-tree trial
+     - working tree before 0e50d4f, on the placement of the scan order of 4a92eb6
+     - clock tree and global route with far sinks grouped, without the strong drivers and
+       the late-register step
+     - +0.385 (global route, slow)
+     - 0.00
+     - +0.043 (global route, fast)
+     - 0
+     - not run
+     - 58,133 (outline count)
+     - 1.562
+   * - :doc:`release_1_3`, second pass
+     - 9e931ea, clean checkout; sign-off again at e58aa70 on the same build
+     - full flow, views, sign-off (SIGNOFF PASS at e58aa70), every own check passing
+       (check-final after 9e18ce5)
+     - +0.656 (extracted, all modes, kit Liberty)
+     - 0.00
+     - +0.020
+     - 0
+     - 0
+     - 58,133 (outline count)
+     - 1.566

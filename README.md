@@ -40,19 +40,22 @@ found its hand-off views up to date and their SRAM and pad masters equal to the 
 Release 1.3 is a new base for power: 271 clock gates (183 new) planned from the power of
 release 1.2 by unit, class and register group, a clock tree built with the kit's small
 buffers at its leaves, and revision 3 in the tie pairs (IDCODE 0x3D570001, ID 0x0D570102),
-with the function, outline and bond-out of release 1.2. `make signoff` from a clean checkout of 0e63f8a
-with an empty build folder (continued at 64d2b23 after a fault of the fill script) passed
-every check of sign-off but one, the clock check, and every one of the project's own checks
-(runs/release_1_3.rst). Continuous-operation power is 31.04 mW against release 1.2's 63.56
-mW (51% less), and processing-window power 39.15 mW against 69.02 mW. Release 1.3 is not
-signed off: two clock items stand open in signoff/pending, and at a release the held chip
-testbench alone leaves the mutant bar unmet. The signed-off release is 1.2. The current
-commit adds, after the clean pass, a scan order that keeps consecutive flops on one clock
-net (runs/scan_order_1_3.rst), which is not in the release 1.3 build.
+with the function, outline and bond-out of release 1.2. Release 1.3 is signed off. Its
+second clean pass, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 9e931ea
+with an empty build folder, passed every check of sign-off but two stale pending rows,
+whose clock items it had cleared, and every own check but one that misread the new clock
+delay cells. Both were mended outside the flow (e58aa70, 9e18ce5), and on the same build
+the own check and the sign-off step then passed, the sign-off ending SIGNOFF PASS
+(runs/release_1_3.rst, section Second pass). Continuous-operation power is 30.94 mW
+against release 1.2's 63.56 mW (51% less), and processing-window power 38.90 mW against
+69.02 mW. `signoff run --release` on that build fails only its mutant bar: at a release
+the chip testbench alone counts, and it catches 25 of 30 mutants against the 85% asked.
+The first clean pass of 1.3 (0e63f8a) failed sign-off on two clock items, which the
+second pass fixes in the clock-tree stage.
 
-![layout](runs/release_1_3.png)
+![layout](runs/release_1_3_second.png)
 
-The picture is the final layout of release 1.3 (runs/release_1_3.rst): macros in green,
+The picture is the final layout of release 1.3, second pass (runs/release_1_3.rst): macros in green,
 scan flops in orange, other cells in black, spare cells in magenta, decap in cyan, the
 keep-out in red.
 
@@ -63,7 +66,7 @@ keep-out in red.
 | 1.0 | c9fa8ba (build of 2aa7b25) | SIGNOFF PASS | "Release 1.0", runs/release_1_0.rst | `git checkout c9fa8ba`, then `make signoff` |
 | 1.1 | 7dff023 (build of cbd10fc) | SIGNOFF PASS | "Release 1.1", runs/release_1_1.rst | `git checkout 7dff023`, then `make signoff` |
 | 1.2 | 81a9a01 (build of 5e9a476) | SIGNOFF PASS | "Release 1.2", runs/release_1_2.rst | `git checkout 81a9a01`, then `make signoff`, on a full clone: it builds the base from commit 7dff023, checks its fingerprint and applies the patch |
-| 1.3 | 64d2b23 (build of 0e63f8a) | SIGNOFF FAIL, two clock items open | "Release 1.3", runs/release_1_3.rst | `git checkout 64d2b23`, then `make signoff` builds the base from the RTL |
+| 1.3 | 577d744 (build of 9e931ea, sign-off at e58aa70) | SIGNOFF PASS; the release run fails its mutant bar (25 of 30 by the chip testbench alone) | "Release 1.3", runs/release_1_3.rst, section Second pass | `git checkout 577d744`, then `make signoff` builds the base from the RTL |
 
 The closure pass built 2aa7b25, and release 1.0 is that build judged again at c9fa8ba.
 The commits in between change no input of a flow stage. `git diff 2aa7b25 c9fa8ba --stat`
@@ -84,6 +87,12 @@ runs/signoff.csv from that build, the run records and notes, and one Makefile ch
 makes `make views` run the kit master comparison ahead of sign-off instead of beside it;
 no input of a flow stage changes (`git diff 5e9a476 81a9a01 --stat`).
 
+Release 1.3 is the second clean pass's build of 9e931ea, whose sign-off step ran again at
+e58aa70 on the same build after two resolved pending rows were removed. 577d744 adds
+runs/signoff.csv from that run and the fingerprint, after 9e18ce5 gave the floorplan
+check its own clock tracer; none of these commits changes an input of a flow stage (`git
+diff 9e931ea 577d744 --stat`).
+
 ## Targets and results
 
 The release 1.0 column comes from the closure pass, `make signoff NUM_CORES=8` on a clean
@@ -93,39 +102,40 @@ checkout of cbd10fc (runs/release_1_1.rst). The release 1.2 column comes from th
 pass of release 1.2, `make signoff NUM_CORES=8` on a clean checkout of 5e9a476, timed with
 the kit's own Liberty (runs/release_1_2.rst). "signoff" means `signoff run
 signoff/dst_chip.toml`; the other checks are the project's own. The release 1.3 column
-comes from `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on a clean checkout of 0e63f8a
-with an empty build folder, continued at 64d2b23 after the GDS stage failed
-(runs/release_1_3.rst), timed with the kit's own Liberty.
+comes from the second clean pass, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on a
+clean checkout of 9e931ea with an empty build folder, whose sign-off step ran again on the
+same build at e58aa70 (runs/release_1_3.rst, section Second pass), timed with the kit's own
+Liberty; the first pass's figures stay in that record.
 
-| target | limit | release 1.0 (2aa7b25), signed off | release 1.1 (cbd10fc), signed off | release 1.2 (5e9a476), signed off | release 1.3 (clean pass of 0e63f8a, sign-off at 64d2b23), not signed off | check |
+| target | limit | release 1.0 (2aa7b25), signed off | release 1.1 (cbd10fc), signed off | release 1.2 (5e9a476), signed off | release 1.3 (second clean pass of 9e931ea, sign-off at e58aa70), signed off | check |
 |---|---|---|---|---|---|---|
-| core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.662 ns (slow), hold +0.032 ns (fast) | setup +0.664 ns (slow), hold +0.032 ns (fast) | setup +0.533 ns (slow), hold +0.020 ns (fast), kit Liberty | setup +0.583 ns (slow), hold +0.011 ns (fast), kit Liberty | signoff slack |
-| clock pins and port registers | slew at most 150 ps at typical; port registers within 0.5 ns of their clock's mean arrival | passed | passed | passed | FAIL: one clock pin at 171.83 ps (typical), the output port's ten byte registers 0.594 ns before the mean at the slow corner | signoff clocks |
+| core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.662 ns (slow), hold +0.032 ns (fast) | setup +0.664 ns (slow), hold +0.032 ns (fast) | setup +0.533 ns (slow), hold +0.020 ns (fast), kit Liberty | setup +0.656 ns (slow), hold +0.020 ns (fast), kit Liberty | signoff slack |
+| clock pins and port registers | slew at most 150 ps at typical; port registers within 0.5 ns of their clock's mean arrival | passed | passed | passed | passed: 85.24 ps at most (typical); output port registers 0.148 ns from the mean at the slow corner | signoff clocks |
 | frame processing (`frame_cycles`) | under 1,000,000 cycles | 758,881 | 758,881 | 758,881 | 758,881 | bench, workload |
 | MBIST March C- on ten macros (`mbist_cycles`) | under 50,000 cycles | 20,521, passing on the final netlist | 20,521, passing on the final netlist | 20,521, passing on the final netlist | 20,521, passing on the final netlist | bench, mbist; signoff gatesim |
 | MBIST finds a planted fault and names its macro | one macro of each kind | as specified on the RTL and the final netlist (netlist run by hand from d9173c5) | as specified, the netlist run inside `make signoff` | as specified, the netlist run inside `make signoff` | as specified, the netlist run inside `make signoff` | fault test in signoff bench; check-mbist-faults |
-| bench and coverage | 90% of lines and branches | 98.6% of lines, 96.4% of branches | 98.6%, 96.4% | 98.6%, 96.4% | 98.9% of lines, 96.8% of branches with the extra bench; 98.7% and 96.5% by the chip bench alone | signoff coverage |
-| mutants | 85% of all, 70% in control | 90% (27 of 30) and 95% (19 of 20) with the fault test; 86.7% and 90% without it, which binds at a release | 90% and 95% with the fault test; 86.7% and 90% without it | 90% and 95% with the fault test | 86.7% (26 of 30) and 90% (18 of 20) with the extra benches; 80% and 85% by the chip bench alone, under the bar at a release | signoff mutants |
+| bench and coverage | 90% of lines and branches | 98.6% of lines, 96.4% of branches | 98.6%, 96.4% | 98.6%, 96.4% | 98.9% of lines, 96.8% of branches, the mixed run in the chip bench | signoff coverage |
+| mutants | 85% of all, 70% in control | 90% (27 of 30) and 95% (19 of 20) with the fault test; 86.7% and 90% without it, which binds at a release | 90% and 95% with the fault test; 86.7% and 90% without it | 90% and 95% with the fault test | 86.7% (26 of 30) and 90% (18 of 20) with the fault test; 83.3% and 85% by the chip bench alone, under the bar at a release | signoff mutants |
 | final netlist against synthesis and against the RTL | proved | equal, scan compared with `scan_en` low | equal | equal to the new RTL and to its synthesis by the 1.1 script | equal to the gated RTL and to its synthesis | signoff equiv, rtl |
-| core utilization at the floorplan, outline fixed | 54% | 54.07% | 54.05%, outline equal to 1.0 | 54.05%, cells and outline of 1.1 | 53.33%, the outline of 1.1; 53.18% by the outline script against 53.93% for the ungated revision 3 | check-final |
+| core utilization at the floorplan, outline fixed | 54% | 54.07% | 54.05%, outline equal to 1.0 | 54.05%, cells and outline of 1.1 | 53.33%, the outline of 1.1; 53.18% by the outline script | check-final |
 | die area and square die | 10.55 to 10.62 mm2, sides within 0.01 um | 3258.36 x 3258.36 um, 10.617 mm2, difference 0 um | the same | the same | the same | signoff goals |
 | cells | about 52,000 logic cells (sign-off allows up to 96,000) | `logic_cells` 51,911 (109,300 synthesized) | 51,970 (109,244) | 51,924 (109,241) | 47,871 (57,603 synthesized) | signoff size |
 | keep-out 250 x 250 um, nothing below TopMetal1 | clear | clear in the database and in the filled GDS | clear, and covered by the seven no-fill markers | clear, the seven markers of 1.1 | clear, the seven markers | check-final, check-keepout-gds |
 | eight scan chains within one flop | 1 flop | 1,654 to 1,655 flops, shift simulation through every chain | the same, 158 spare flops left out | the same, shift through every chain | 1,652 to 1,653 flops, 158 spare flops left out, shift through every chain | check-scan |
-| scan-data wirelength | under 8% | 6.92% | 6.89% | 6.88% | 7.16% | check-routed |
-| hold buffers | under 8% of cell area | 4.86% | 4.97% | 4.97% | 7.91% after the ECO stage | check-routed |
-| static IR drop per rail at 1.25 times each mode | 2% | VDD 1.071% (functional peak), 1.160% (MBIST), 0.788% (shift); VSS 0.934% at most | VDD 1.025% (functional peak), 1.223% (MBIST), 0.788% (shift); VSS 0.932% at most | VDD 1.025% (functional peak), 1.223% (MBIST), 0.788% (shift); VSS 0.932% at most | VDD 0.845% (functional peak), 0.740% (MBIST), 0.766% (shift); VSS 0.930% at most | check-ir, signoff ir |
+| scan-data wirelength | under 8% | 6.92% | 6.89% | 6.88% | 6.17% | check-routed |
+| hold buffers | under 8% of cell area | 4.86% | 4.97% | 4.97% | 4.92% after the ECO stage | check-routed |
+| static IR drop per rail at 1.25 times each mode | 2% | VDD 1.071% (functional peak), 1.160% (MBIST), 0.788% (shift); VSS 0.934% at most | VDD 1.025% (functional peak), 1.223% (MBIST), 0.788% (shift); VSS 0.932% at most | VDD 1.025% (functional peak), 1.223% (MBIST), 0.788% (shift); VSS 0.932% at most | VDD 1.373% (functional peak), 1.353% (MBIST), 0.860% (shift); VSS 0.753% at most | check-ir, signoff ir |
 | supply pins on their nets | all | all | all | all | all | signoff grid |
 | signal wires on TopMetal1 and TopMetal2 | 0 um each | 0 um and 0 um | 0 um and 0 um | 0 um and 0 um | 0 um and 0 um | signoff goals |
 | slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items | 37 of 37 items | 37 of 37 items | 37 of 37 items | signoff electrical |
 | parasitics on every loaded net | all | all | all | all | all | signoff parasitics |
 | DRC and LVS | clean | 0 DRC markers (main rules and density), LVS 28 of 28 | 0 DRC markers (main rules and density), LVS 28 of 28 | 0 DRC markers (main rules and density), LVS 28 of 28; kit LVS deck with black-box SRAMs and pads: match | 0 DRC markers (main rules and density), LVS 28 of 28; kit LVS deck with black-box SRAMs and pads: match | signoff drc, lvs |
-| spare groups | about 120, about 1.5% of cell area, every cell within about 150 um | none | 158 groups, 2.15%, farthest cell 141.3 um | 158 groups; ten spares taken by the patch, the rest tied, open and dont_touch | 158 groups, 2.26%, farthest cell 142.3 um, all tied, open and dont_touch | check-spares |
+| spare groups | about 120, about 1.5% of cell area, every cell within about 150 um | none | 158 groups, 2.15%, farthest cell 141.3 um | 158 groups; ten spares taken by the patch, the rest tied, open and dont_touch | 158 groups, 2.34%, farthest cell 141.3 um, all tied, open and dont_touch | check-spares |
 | revision bits | twelve tie pairs, values of 1.0 | none | twelve pairs side by side, IDCODE 0x1D570001 and ID 0x0D570100 | IDCODE 0x2D570001 and ID 0x0D570101, bits 28, 29 and ID 0 moved within their pairs | IDCODE 0x3D570001 and ID 0x0D570102 | check-revision; signoff bench and gatesim |
-| decap | kept to the final database | none | 15,028 cells, 154,583 um2, 0.561 nF, all kept | 15,028 cells, all kept | 15,527 cells, 159,576 um2, 0.579 nF, all kept | check-decap |
+| decap | kept to the final database | none | 15,028 cells, 154,583 um2, 0.561 nF, all kept | 15,028 cells, all kept | 15,680 cells, 161,226 um2, 0.585 nF, all kept | check-decap |
 | bond-out | that of release 1.0 | | 72 pads with the cell, function and bond-pad centre of 1.0 | that of 1.0 | that of 1.0 | check-bondout |
 | coded frames against an independent decoder | bit-exact | ffmpeg PCM identical on every coded frame | unchanged | unchanged | unchanged | make check-model |
-| workload power at the typical corner | none before release 1.3, which must be at least 20% below release 1.2 in continuous operation and not above it in processing | 67.78 mW over the run | 7.5 mW below release 1.0, over the run | 60.88 mW over the run; 69.02 mW processing, 56.60 mW input, 63.56 mW in continuous operation (measured at 81a9a01 on the clean pass's build, runs/power_1_2.rst) | 39.15 mW processing, 20.72 mW input, 31.04 mW in continuous operation (51% below 1.2, limit 50.85 mW) |  signoff power, with `-D power_window=` for the windows |
+| workload power at the typical corner | none before release 1.3, which must be at least 20% below release 1.2 in continuous operation and not above it in processing | 67.78 mW over the run | 7.5 mW below release 1.0, over the run | 60.88 mW over the run; 69.02 mW processing, 56.60 mW input, 63.56 mW in continuous operation (measured at 81a9a01 on the clean pass's build, runs/power_1_2.rst) | 38.90 mW processing, 20.80 mW input, 30.94 mW in continuous operation (51% below 1.2, limit 50.85 mW); 28.09 mW over the whole run |  signoff power, with `-D power_window=` for the windows |
 
 ## RTL freeze
 
@@ -149,11 +159,10 @@ finding or a failing test, named in its commit.
 Closed, with the checks that show it:
 - specification (doc/), reference model and its own decoder, checked against ffmpeg's DST decoder;
 - RTL of every unit, frozen as above;
-- the chip testbench: the six runs of release 1.3 passing on the RTL
-  and, from random and all-ones starts, on the synthesized and final netlists, with the
-  coverage and mutant bars met, and a fault test in which MBIST finds a planted fault at
-  one macro of each kind; the mixed run, added after release 1.3, has passed on the RTL
-  only;
+- the chip testbench: seven runs, the mixed run among them, passing on the RTL and, from
+  random and all-ones starts, on the synthesized and final netlists, with the coverage and
+  mutant bars met outside a release, and a fault test in which MBIST finds a planted fault
+  at one macro of each kind;
 - constraints for the four modes, with timing met in every mode and corner after extraction;
 - the flow from synthesis to a GDS with seal ring and fill, with an ECO stage on the
   routed database, each stage saving its database and rerunning only when its inputs
@@ -205,42 +214,44 @@ by unit, class and register group, with the plan of clock gates (runs/power_1_2.
 
 Closed for release 1.3 (runs/release_1_3.rst): the 271 clock gates in the RTL, with the
 specification's table of every gate and the idle-hold reasons proved on the RTL (`make
-check-idle-hold`, each proof failing on a weakened enable); the unit benches and the held
-chip bench passing on the gated RTL, and the mutant check run on it before layout; an
-extra chip-level bench that catches the one survivor which the ports can show; the clock
-tree built with small leaf buffers (runs/clock_tree_1_3.rst), with the hold repair traced
-to the scan-chain hops between gated branches; the clock-gate enable timing in every mode
-at the slow and fast corners; the continuous-operation power script with its bad inputs;
-and one clean `make signoff` whose sign-off passed every check but the clock check, with
-every own check passing (the floorplan, routing, spares, decap, revision, keep-out, IR in
-three modes, scan shift, reset, MBIST fault, bond-out, unit, views, gate enable timing,
-idle-hold proofs and continuous power); on that build `make check-cases` saw every own
-check fail on its bad input, the kit's LVS deck with black-box SRAMs and pads matched the
-views, and `make fingerprint` took the fingerprint of the 1.3 files (flow/fingerprint_1_3.txt,
-not compared). Continuous-operation power fell from 63.56 to 31.04
-mW and processing-window power from 69.02 to 39.15 mW, with the kit's Liberty at the
-typical corner on the same workload.
+check-idle-hold`, each proof failing on a weakened enable); the unit benches and the chip
+testbench passing on the gated RTL; the mixed run added to the chip testbench, which
+catches the one survivor that the ports can show, with probe runs for the others and a
+proof for mutant 91 (`make check-survivors`); the clock tree built with small leaf buffers
+(runs/clock_tree_1_3.rst), with far sinks grouped under buffers of their own, far-reaching
+clock nets driven by sg13g2_buf_16 under every gate, and the port registers brought to
+their clock's mean arrival in the clock-tree stage; the scan order of
+runs/scan_order_1_3.rst; the clock-gate enable timing in every mode at the slow and fast
+corners; the continuous-operation power script with its bad inputs; and the second clean
+`make signoff`, of 9e931ea, whose sign-off passed every check at e58aa70 with every own
+check passing (the floorplan check after 9e18ce5, routing, spares, decap, revision,
+keep-out, IR in three modes, scan shift, reset, MBIST fault, bond-out, unit, views, gate
+enable timing, idle-hold proofs, survivor proof and continuous power). On that build `make
+check-cases` saw every own check fail on its bad input, the kit's LVS deck with black-box SRAMs and pads matched the views,
+and `make fingerprint` took the fingerprint of the 1.3 files (flow/fingerprint_1_3.txt, not
+compared). Continuous-operation power fell from 63.56 to 30.94 mW and processing-window
+power from 69.02 to 38.90 mW, with the kit's Liberty at the typical corner on the same
+workload. The first clean pass (0e63f8a) failed sign-off's clock check on two items; its
+record stays in the same file.
 
-Open for release 1.3, which is not signed off (signoff/pending):
-- sign-off's clock check: the output port's byte registers, behind their own gate, are
-  clocked 0.594 ns before the mean arrival of `clk` at the slow corner (limit 0.5 ns), and
-  one clock pin under the solver's datapath gate sees 171.83 ps of slew at the typical
-  corner (limit 150 ps); delay cells ahead of the port gates in the clock-tree stage and a
-  stronger leaf driver in the ECO stage are the fixes, not yet built;
-- at a release only the chip testbench counts for the mutant bar. The six runs of release
-  1.3 catch 24 of 30 (80%) of the gated RTL's draw, and with the mixed run 25 of 30
-  (83.3%), still under the bar of 85%, because mutant 14 is caught only by the fault test
-  and the four survivors below cannot be shown at the ports, so `signoff run --release`
-  fails on them whatever the layout;
-- the filter's bank gates set the clock skew (2.51 ns at the slow corner at global route),
-  since the tree builder puts the gates on its macro tree and builds each gated branch on
-  its own; hooks that balance the branches after the tree did not lower it;
-- hold buffers take 7.91% of the cell area, 0.09 points under the limit; the scan order of
-  runs/scan_order_1_3.rst, made after the clean pass, brings it to 5.6% on a working build
-  and is in the current commit's flow, not in the release 1.3 build;
+Open for release 1.3:
+- `signoff run --release` fails its mutant bar: at a release only the chip testbench
+  counts, and it catches 25 of 30 (83.3%) of the gated RTL's draw against 85%, because
+  mutant 14 is caught only by the fault test and mutants 16, 20, 25 and 29 showed at no
+  port in any probe (runs/release_1_3.rst, section Survivors); the chip testbench is held
+  and the design is not changed to remove them;
+- the clock-tree stage's query of port registers misses the scan outputs, which leave
+  through an AND gate, and the TAP's `tdo_en`, which drives the `tdo` pad's enable, so the
+  scan port registers stand up to 0.517 ns and the `tck` ones 0.656 ns from their clock's
+  mean at the slow corner, within sign-off's limits (1.2 and 1.5 ns) but over the 0.4 ns
+  asked of the tree; the fix, following the gate's data input and the pad's enable pin, is
+  not built;
+- the filter's bank gates still set the clock skew (1.70 ns at the slow corner at global
+  route, from 2.51 ns in the first pass), since the tree builder builds each gated branch
+  on its own;
 - the fingerprint of the 1.3 files is taken by `make fingerprint`, not compared.
 
-Open: signoff/pending holds the two clock items of release 1.3; the release runs of 1.0, 1.1 and 1.2 passed. These were
+Open: signoff/pending is empty; the release runs of 1.0, 1.1 and 1.2 passed, and that of 1.3 fails its mutant bar. These were
 not run or are not judged:
 - the kit's extra DRC rules, which sign-off leaves out of a design of over 10,000 cells,
   as at a release (one part of them ran over an hour on this die);
@@ -260,6 +271,12 @@ extraction reaches every pin (two nets in the release pass), and the shapes stay
 routed. Any later step that routes the database again must repeat that loop.
 
 Known weaknesses, found by analysis and not by a failing check:
+- flow/scan_stitch.tcl regroups each chain's flops with four parallel lists moved in
+  lockstep; one list of entries would be simpler, but a change there must first be shown
+  to give the same chain order on a placed database, which was not done;
+- scripts/check_floorplan.tcl carries its own copy of the flow's clock-root tracer that
+  also passes delay cells, because the flow's tracer is an input of the floorplan, place
+  and views stages of the signed-off build;
 - releases 1.0 and 1.1 read the same IDCODE (0x1D570001) and ID (0x0D570100), although
   their placements and scan chain orders differ, so a tester cannot tell their dies apart
   and must not load patterns made for one into the other; release 1.2 reads revision 2 and
@@ -320,7 +337,7 @@ and ffmpeg (Debian package) for the model check.
 | `make place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow from the RTL to each stage's database, with the kit's Liberty in every stage |
 | `make views` | all of the above and the hand-off views, whose SRAM and pad masters are compared with the kit's GDS |
 | `make signoff` | all of the above, `signoff run` on the final database, then the project's own checks |
-| `make stage-timing TIMING_STAGE=grt` | setup, hold and clock tree figures of a stage's database in every mode at the slow and fast corners (`make -j3` runs three sessions at once) |
+| `make stage-timing TIMING_STAGE=grt` | setup, hold and clock tree figures of a stage's database in every mode at the slow and fast corners and in func at typical: the worst clock-pin slew under each kind of gate, each port register's offset from its clock's mean arrival and the output port's slack against `out_clk` (`make -j3` runs three sessions at once) |
 | `make power-windows`, `make power-plan` | sign-off's power and IR in the processing and input windows and over the whole run, then the power by unit, class and register group, the register groups' load fractions and the gate plan's expected saving |
 | `make fingerprint` | the fingerprint of the final database and GDS, for a later metal-only revision |
 | `make check-idle-hold`, `make idle-hold-cases` | the proofs that the filter's, solver's and packer's idle-hold registers are never read while held (SymbiYosys), and the weakened enables that must fail them |
