@@ -25,7 +25,8 @@ proc dst_pad_port {inst} {
     return ""
 }
 
-# the clock port that reaches a pin, through pads, buffers, inverters, clock gates and dividers
+# the clock port that reaches a pin, through pads, buffers, inverters, delay cells, clock
+# gates and dividers
 proc dst_clock_root {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
@@ -43,7 +44,7 @@ proc dst_clock_root {iterm} {
         set master [[$inst getMaster] getName]
         switch -glob $master {
             sg13g2_IOPadIn { return [dst_pad_port $inst] }
-            sg13g2_*buf* - sg13g2_inv* { set iterm [$inst findITerm A] }
+            sg13g2_*buf* - sg13g2_inv* - sg13g2_dlygate* { set iterm [$inst findITerm A] }
             sg13g2_*lgcp* - sg13g2_*df* { set iterm [$inst findITerm CLK] }
             default { return "" }
         }

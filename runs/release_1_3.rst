@@ -1043,9 +1043,12 @@ Not run, and weaknesses of this pass
 - The port-register query misses the scan outputs behind their AND gate and the TAP's
   ``tdo_en``, so those registers stay up to 0.517 ns and 0.656 ns from the mean at the slow
   corner, within sign-off's limits but over the 0.4 ns asked.
-- check_floorplan.tcl carries a copy of the flow's clock-root tracer that also passes delay
-  cells; the flow's own tracer was left as built, since it is an input of the floorplan,
-  place and views stages.
+- check_floorplan.tcl carried a copy of the flow's clock-root tracer that also passes delay
+  cells, since the flow's own tracer is an input of the floorplan, place and views stages.
+  After the release commit the flow's tracer passes delay cells and the copy is gone; the
+  build's floorplan and placement hold no delay cell, so those stages cannot differ, and
+  the floorplan check on this build's placement and final database passed with it, but
+  the release was not rebuilt with it.
 - The seven chip testbench runs take 71 s against the 40 s of design.json.
 - The bank gates' skew is lower (1.70 ns at the slow corner at global route, against 2.51
   ns) but not fixed at its cause, and the share of the scan order and of the tree in the

@@ -4,33 +4,6 @@ source [file join [file dirname [info script]] .. flow scan_util.tcl]
 source [file join [file dirname [info script]] scan_trace.tcl]
 source [file join [file dirname [info script]] check_util.tcl]
 
-# the clock port of a chain flop as dst_clock_root finds it, but through the delay cells that
-# the clock-tree stage puts ahead of gates and port registers, where dst_clock_root stops;
-# dst_clock_root itself is an input of the floorplan, place and views stages
-proc chain_clock_root {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [dst_driver $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        switch -glob [[$inst getMaster] getName] {
-            sg13g2_IOPadIn { return [dst_pad_port $inst] }
-            sg13g2_*buf* - sg13g2_inv* - sg13g2_dlygate* { set iterm [$inst findITerm A] }
-            sg13g2_*lgcp* - sg13g2_*df* { set iterm [$inst findITerm CLK] }
-            default { return "" }
-        }
-    }
-    return ""
-}
-
 proc um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -474,7 +447,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         dict set seen [$inst getName] $chain
         if {$kind eq "flop"} {
-            set here [chain_clock_root [$inst findITerm CLK]]
+            set here [dst_clock_root [$inst findITerm CLK]]
             if {$clock ne "" && $here ne $clock} {
                 lappend chain_problems "chain $chain: $clock to $here without a lockup latch at [$inst getName]"
             }

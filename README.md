@@ -91,7 +91,11 @@ Release 1.3 is the second clean pass's build of 9e931ea, whose sign-off step ran
 e58aa70 on the same build after two resolved pending rows were removed. 577d744 adds
 runs/signoff.csv from that run and the fingerprint, after 9e18ce5 gave the floorplan
 check its own clock tracer; none of these commits changes an input of a flow stage (`git
-diff 9e931ea 577d744 --stat`).
+diff 9e931ea 577d744 --stat`). After it, the flow's clock tracer in flow/scan_util.tcl
+also passes delay cells and the floorplan check calls it in place of its own copy. That
+file is an input of the floorplan, place and views stages, where the tracer finds no delay
+cell (the build's floorplan and placement hold none, and the views do not call it), so
+their results cannot change; the release was not rebuilt with it.
 
 ## Targets and results
 
@@ -274,9 +278,6 @@ Known weaknesses, found by analysis and not by a failing check:
 - flow/scan_stitch.tcl regroups each chain's flops with four parallel lists moved in
   lockstep; one list of entries would be simpler, but a change there must first be shown
   to give the same chain order on a placed database, which was not done;
-- scripts/check_floorplan.tcl carries its own copy of the flow's clock-root tracer that
-  also passes delay cells, because the flow's tracer is an input of the floorplan, place
-  and views stages of the signed-off build;
 - releases 1.0 and 1.1 read the same IDCODE (0x1D570001) and ID (0x0D570100), although
   their placements and scan chain orders differ, so a tester cannot tell their dies apart
   and must not load patterns made for one into the other; release 1.2 reads revision 2 and
