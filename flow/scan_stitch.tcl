@@ -36,30 +36,18 @@ proc hop {x0 y0 net0 x1 y1 net1 penalty} {
 # or-opt on the serpentine: a run of one to three flops moves, either way round, to the place
 # within the window where it lowers the summed cost most
 proc regroup {entries penalty window} {
-    set insts [lmap entry $entries { lindex $entry 2 }]
-    set xs [lmap entry $entries { lindex $entry 3 }]
-    set ys [lmap entry $entries { lindex $entry 4 }]
-    set nets [lmap entry $entries { lindex $entry 5 }]
-    set count [llength $insts]
+    set count [llength $entries]
     for {set pass 0} {$pass < 4} {incr pass} {
         set moves 0
         set i 1
         while {$i < $count - 1} {
             set best_gain 0
-            set xa [lindex $xs [expr {$i - 1}]]
-            set ya [lindex $ys [expr {$i - 1}]]
-            set na [lindex $nets [expr {$i - 1}]]
-            set xf [lindex $xs $i]
-            set yf [lindex $ys $i]
-            set nf [lindex $nets $i]
+            lassign [lindex $entries [expr {$i - 1}]] - - - xa ya na
+            lassign [lindex $entries $i] - - - xf yf nf
             for {set size 1} {$size <= 3 && $i + $size < $count} {incr size} {
                 set last [expr {$i + $size - 1}]
-                set xl [lindex $xs $last]
-                set yl [lindex $ys $last]
-                set nl [lindex $nets $last]
-                set xb [lindex $xs [expr {$last + 1}]]
-                set yb [lindex $ys [expr {$last + 1}]]
-                set nb [lindex $nets [expr {$last + 1}]]
+                lassign [lindex $entries $last] - - - xl yl nl
+                lassign [lindex $entries [expr {$last + 1}]] - - - xb yb nb
                 set removed [expr {[hop $xa $ya $na $xf $yf $nf $penalty] + [hop $xl $yl $nl $xb $yb $nb $penalty]
                     - [hop $xa $ya $na $xb $yb $nb $penalty]}]
                 set stop [expr {min($count - 1, $last + 1 + $window)}]
@@ -67,12 +55,8 @@ proc regroup {entries penalty window} {
                     if {$j >= $i - 1 && $j <= $last} {
                         continue
                     }
-                    set xu [lindex $xs $j]
-                    set yu [lindex $ys $j]
-                    set nu [lindex $nets $j]
-                    set xv [lindex $xs [expr {$j + 1}]]
-                    set yv [lindex $ys [expr {$j + 1}]]
-                    set nv [lindex $nets [expr {$j + 1}]]
+                    lassign [lindex $entries $j] - - - xu yu nu
+                    lassign [lindex $entries [expr {$j + 1}]] - - - xv yv nv
                     set kept [hop $xu $yu $nu $xv $yv $nv $penalty]
                     set gain [expr {$removed - [hop $xu $yu $nu $xf $yf $nf $penalty] - [hop $xl $yl $nl $xv $yv $nv $penalty] + $kept}]
                     if {$gain > $best_gain} {
@@ -93,20 +77,18 @@ proc regroup {entries penalty window} {
             lassign $best size j flip
             set last [expr {$i + $size - 1}]
             set at [expr {$j < $i ? $j + 1 : $j + 1 - $size}]
-            foreach name {insts xs ys nets} {
-                set run [lrange [set $name] $i $last]
-                if {$flip} {
-                    set run [lreverse $run]
-                }
-                set $name [linsert [lreplace [set $name] $i $last] $at {*}$run]
+            set run [lrange $entries $i $last]
+            if {$flip} {
+                set run [lreverse $run]
             }
+            set entries [linsert [lreplace $entries $i $last] $at {*}$run]
             incr moves
         }
         if {!$moves} {
             break
         }
     }
-    return [lmap inst $insts x $xs y $ys net $nets { list 0 0 $inst $x $y $net }]
+    return $entries
 }
 
 # wire and clock net changes along an order, for the log
