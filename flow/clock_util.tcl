@@ -34,25 +34,96 @@ proc dst_port_groups {} {
     }
 }
 
+# registers that launch into pins, back through combinational cells: the scan outputs leave
+# through the AND gate that holds them low outside test, and the tdo pad also has an enable
+proc dst_launching_registers {iterms} {
+    set found {}
+    set seen [dict create]
+    for {set depth 0} {$depth < 8 && [llength $iterms]} {incr depth} {
+        set inputs {}
+        foreach iterm $iterms {
+            set driver [dst_driver [$iterm getNet]]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isPad] || [$master isBlock] || [dict exists $seen [$inst getName]]} {
+                continue
+            }
+            dict set seen [$inst getName] 1
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend found [$inst getName]
+                continue
+            }
+            if {[$inst findITerm GATE] ne "NULL" || [$inst findITerm GATE_N] ne "NULL"} {
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend inputs $input
+                }
+            }
+        }
+        set iterms $inputs
+    }
+    return $found
+}
+
+# registers that capture from a net, forward through combinational cells, such as the TAP's
+# state and shift registers behind tms and tdi
+proc dst_capturing_registers {net} {
+    set found {}
+    set seen [dict create]
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set outputs {}
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                set master [$inst getMaster]
+                if {![$load isInputSignal] || [$master isPad] || [$master isBlock]
+                        || [dict exists $seen [$inst getName]]} {
+                    continue
+                }
+                dict set seen [$inst getName] 1
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    lappend found [$inst getName]
+                    continue
+                }
+                if {[$inst findITerm GATE] ne "NULL" || [$inst findITerm GATE_N] ne "NULL"} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend outputs [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $outputs
+    }
+    return $found
+}
+
 # registers on the paths of ports: those that capture from an input pad and those that
-# launch into an output pad through buffers and inverters
+# launch into an output pad's data or enable pin
 proc dst_port_registers {block ports} {
     set registers {}
     foreach port $ports {
         set bterm [$block findBTerm $port]
         if {[$bterm getIoType] eq "INPUT"} {
             lassign [dst_pad_net $block $port p2c] pad pin
-            lappend registers {*}[dst_loading_registers [list [$pin getNet]]]
+            lappend registers {*}[dst_capturing_registers [$pin getNet]]
             continue
         }
         lassign [dst_pad_net $block $port c2p] pad pin
-        set driver [dst_driver [$pin getNet]]
-        while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
-            set driver [dst_driver [[[$driver getInst] findITerm A] getNet]]
+        set pins [list $pin]
+        set enable [$pad findITerm c2p_en]
+        if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+            lappend pins $enable
         }
-        if {$driver ne "NULL" && [[$driver getInst] findITerm CLK] ne "NULL"} {
-            lappend registers [[$driver getInst] getName]
-        }
+        lappend registers {*}[dst_launching_registers $pins]
     }
     return [lsort -unique $registers]
 }

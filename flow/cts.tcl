@@ -253,10 +253,12 @@ dict for {clock ports} [dst_port_groups] {
         # a falling-edge register moves with the inverter of its own in front of it
         set clock_iterm [[$block findInst $name] findITerm CLK]
         set driver [dst_driver [$clock_iterm getNet]]
+        set own_inverter 0
         if {$driver ne "NULL" && [string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]
                 && [llength [[$clock_iterm getNet] getITerms]] == 2} {
             set clock_iterm [[$driver getInst] findITerm A]
             set driver [dst_driver [$clock_iterm getNet]]
+            set own_inverter 1
         }
         set source_net ""
         while {$driver ne "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
@@ -275,18 +277,34 @@ dict for {clock ports} [dst_port_groups] {
             utl::warn FLW 863 "$name: late by [format %.3f [expr {$latency - $mean}]] ns, no earlier net in its tree"
             continue
         }
-        lassign [[$clock_iterm getInst] getLocation] x y
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta::find_pin [[$clock_iterm getInst] getName]/[[$clock_iterm getMTerm] getName]]] \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name port_clock_early -net_name port_clock_early_net
-        set new [[dst_driver [$clock_iterm getNet]] getInst]
-        set new_input [$new findITerm A]
-        $new_input disconnect
-        $new_input connect $source_net
+
+        # the inverter of a falling-edge register is itself the stage that drives its pin, and
+        # a buffer ahead of it added 0.35 ns behind the tck pad's slow falling edge (0.85 ns
+        # against 0.25 ns rising, slow corner), so the inverter moves to the earlier net
+        if {$own_inverter} {
+            set old_net [$clock_iterm getNet]
+            $clock_iterm disconnect
+            $clock_iterm connect $source_net
+            set idle [[lindex [$old_net getITerms] 0] getInst]
+            if {[llength [$old_net getITerms]] == 1 && [string match sg13g2_buf* [[$idle getMaster] getName]]} {
+                utl::info FLW 865 "[$idle getName] drives nothing now and is removed"
+                odb::dbInst_destroy $idle
+                odb::dbNet_destroy $old_net
+            }
+        } else {
+            lassign [[$clock_iterm getInst] getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta::find_pin [[$clock_iterm getInst] getName]/[[$clock_iterm getMTerm] getName]]] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name port_clock_early -net_name port_clock_early_net
+            set new [[dst_driver [$clock_iterm getNet]] getInst]
+            set new_input [$new findITerm A]
+            $new_input disconnect
+            $new_input connect $source_net
+            incr port_cells
+        }
         estimate_parasitics -placement
         utl::info FLW 864 [format "%-45s late by %.3f ns, now fed from %s at %+.3f ns" $name \
             [expr {$latency - $mean}] [$source_net getName] [expr {[dst_latency $name/CLK $clock] - $mean}]]
-        incr port_cells
     }
 
     # early registers by the branch that feeds them
