@@ -175,8 +175,8 @@ proc dst_remove_fill {} {
 
 # the stock repair_design, tried here first, sized its new nets from wire-load models and
 # put weak buffers on long routed wires. Drivers are upsized instead, which keeps every
-# net and its extracted load, and a load pin whose driver is already the strongest of its
-# family gets a buffer beside it
+# net and its extracted load, and where the driver is already the strongest of its family
+# a buffer goes beside the load pin or the driver that is over its limit
 proc dst_limit_repair {} {
     global block buffered
     set dbu [$block getDbUnitsPerMicron]
@@ -197,6 +197,21 @@ proc dst_limit_repair {} {
                     -location [list [expr {[lindex $location 1] / double($dbu)}] [expr {[lindex $location 2] / double($dbu)}]]
                 dict set buffered $name 1
                 utl::info FLW 878 "$name: buffer beside the pin"
+                incr changed
+            } elseif {[$iterm isOutputSignal] && ![dict exists $buffered $name]} {
+                # a hold delay cell has no stronger size, and hold repair can leave one at the
+                # start of a long wire, so a buffer beside it takes over the wire
+                set loads {}
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend loads [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+                    }
+                }
+                set location [$iterm getAvgXY]
+                insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 -buffer_name eco_drive \
+                    -location [list [expr {[lindex $location 1] / double($dbu)}] [expr {[lindex $location 2] / double($dbu)}]]
+                dict set buffered $name 1
+                utl::info FLW 892 "$name: buffer beside the driver for [llength $loads] loads"
                 incr changed
             }
         }
