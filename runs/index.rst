@@ -268,3 +268,25 @@ removes.
      - 0
      - 58,133 (outline count)
      - 1.566
+   * - :doc:`release_1_3`, port-register trial
+     - ac88954 on the placement of the second pass (9e931ea)
+     - clock tree and global route with the new port-register query, first with a buffer
+       ahead of the falling-edge registers' inverters, then with the inverters moved
+     - +0.085 (global route, slow)
+     - 0.00
+     - +0.110 (global route, fast)
+     - 0
+     - not run
+     - 58,133 (outline count)
+     - 1.565
+   * - :doc:`release_1_3`, third pass
+     - ac88954, clean checkout; ECO stage of 0b59a27 continued on its routed database
+     - full flow, views, sign-off (SIGNOFF FAIL on one capacitance item, every own check
+       passing); electrical, slack, parasitics and clocks pass after the ECO change
+     - +0.678 (extracted, all modes, kit Liberty)
+     - 0.00
+     - +0.012
+     - 0
+     - 0
+     - 58,133 (outline count)
+     - 1.566

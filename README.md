@@ -51,7 +51,11 @@ against release 1.2's 63.56 mW (51% less), and processing-window power 38.90 mW 
 69.02 mW. `signoff run --release` on that build fails only its mutant bar: at a release
 the chip testbench alone counts, and it catches 25 of 30 mutants against the 85% asked.
 The first clean pass of 1.3 (0e63f8a) failed sign-off on two clock items, which the
-second pass fixes in the clock-tree stage.
+second pass fixes in the clock-tree stage. A third clean pass (ac88954) also brought the
+scan outputs and the TAP's outputs within 0.33 ns of their clock's mean arrival, and failed
+sign-off on one capacitance item, which a change to the ECO stage (0b59a27) mends on a
+continued database; no clean pass of that flow is recorded yet, so release 1.3 stays the
+second pass's build.
 
 ![layout](runs/release_1_3_second.png)
 
@@ -95,7 +99,11 @@ diff 9e931ea 577d744 --stat`). After it, the flow's clock tracer in flow/scan_ut
 also passes delay cells and the floorplan check calls it in place of its own copy. That
 file is an input of the floorplan, place and views stages, where the tracer finds no delay
 cell (the build's floorplan and placement hold none, and the views do not call it), so
-their results cannot change; the release was not rebuilt with it.
+their results cannot change; the release was not rebuilt with it. Later commits change the
+clock-tree stage's port-register query (ac88954), the regrouping in scan stitching (569af31,
+shown to give the same chains) and the ECO stage (0b59a27), so a checkout of a later
+commit builds a different layout from release 1.3 (runs/release_1_3.rst, section Third
+pass).
 
 ## Targets and results
 
@@ -238,18 +246,26 @@ power from 69.02 to 38.90 mW, with the kit's Liberty at the typical corner on th
 workload. The first clean pass (0e63f8a) failed sign-off's clock check on two items; its
 record stays in the same file.
 
+Closed after release 1.3: scan stitching regroups a chain's flops in one list of entries,
+and on the release build's placement it gave the same chains, pin map and database as
+before (569af31, runs/release_1_3.rst, section Third pass).
+
 Open for release 1.3:
 - `signoff run --release` fails its mutant bar: at a release only the chip testbench
   counts, and it catches 25 of 30 (83.3%) of the gated RTL's draw against 85%, because
   mutant 14 is caught only by the fault test and mutants 16, 20, 25 and 29 showed at no
   port in any probe (runs/release_1_3.rst, section Survivors); the chip testbench is held
   and the design is not changed to remove them;
-- the clock-tree stage's query of port registers misses the scan outputs, which leave
-  through an AND gate, and the TAP's `tdo_en`, which drives the `tdo` pad's enable, so the
-  scan port registers stand up to 0.517 ns and the `tck` ones 0.656 ns from their clock's
-  mean at the slow corner, within sign-off's limits (1.2 and 1.5 ns) but over the 0.4 ns
-  asked of the tree; the fix, following the gate's data input and the pad's enable pin, is
-  not built;
+- in the release build the scan port registers stand up to 0.517 ns and the `tck` ones
+  0.656 ns from their clock's mean at the slow corner, within sign-off's limits (1.2 and
+  1.5 ns) but over the 0.4 ns asked of the tree, because the clock-tree stage's query of
+  port registers missed the scan outputs behind their AND gate and the TAP's `tdo_en` on
+  the `tdo` pad's enable; the query follows both from ac88954, and the third clean pass
+  gave 0.086 and 0.327 ns at sign-off (0.064 and 0.200 typical, 0.046 and 0.124 fast), but
+  its sign-off failed on one hold delay cell at 308 fF against 300 fF, which the ECO change
+  of 0b59a27 mends on a continued database (electrical 37 of 37, slack 72 of 72, clocks 38
+  of 38); a clean pass of 0b59a27, with the release run, views, bad inputs and
+  fingerprint, is not recorded;
 - the filter's bank gates still set the clock skew (1.70 ns at the slow corner at global
   route, from 2.51 ns in the first pass), since the tree builder builds each gated branch
   on its own;
@@ -275,9 +291,13 @@ extraction reaches every pin (two nets in the release pass), and the shapes stay
 routed. Any later step that routes the database again must repeat that loop.
 
 Known weaknesses, found by analysis and not by a failing check:
-- flow/scan_stitch.tcl regroups each chain's flops with four parallel lists moved in
-  lockstep; one list of entries would be simpler, but a change there must first be shown
-  to give the same chain order on a placed database, which was not done;
+- the clock-tree stage's query of port registers stops eight cells from a pad, buffers
+  and delay cells counted, without a warning for a register beyond; before hold repair,
+  where the stage runs it, five cells reach every port register of this design, but on a
+  routed database the stage timing script finds the last of them at the eighth cell;
+- the falling-edge `tdo` and `tdo_en` registers stay about 0.19 ns late at the clock tree
+  and 0.33 ns at sign-off (slow corner) in the third pass, set by the `tck` pad's slow
+  falling edge;
 - releases 1.0 and 1.1 read the same IDCODE (0x1D570001) and ID (0x0D570100), although
   their placements and scan chain orders differ, so a tester cannot tell their dies apart
   and must not load patterns made for one into the other; release 1.2 reads revision 2 and
