@@ -54,8 +54,9 @@ The first clean pass of 1.3 (0e63f8a) failed sign-off on two clock items, which 
 second pass fixes in the clock-tree stage. A third clean pass (ac88954) also brought the
 scan outputs and the TAP's outputs within 0.33 ns of their clock's mean arrival, and failed
 sign-off on one capacitance item, which a change to the ECO stage (0b59a27) mends on a
-continued database; no clean pass of that flow is recorded yet, so release 1.3 stays the
-second pass's build.
+continued database. A clean pass of 0b59a27 was still in sign-off when this was written
+(electrical and slack among its first 14 checks passed), so release 1.3 stays the second
+pass's build.
 
 ![layout](runs/release_1_3_second.png)
 
@@ -264,7 +265,7 @@ Open for release 1.3:
   gave 0.086 and 0.327 ns at sign-off (0.064 and 0.200 typical, 0.046 and 0.124 fast), but
   its sign-off failed on one hold delay cell at 308 fF against 300 fF, which the ECO change
   of 0b59a27 mends on a continued database (electrical 37 of 37, slack 72 of 72, clocks 38
-  of 38); a clean pass of 0b59a27, with the release run, views, bad inputs and
+  of 38); a complete clean pass of 0b59a27, with the release run, bad inputs and
   fingerprint, is not recorded;
 - the filter's bank gates still set the clock skew (1.70 ns at the slow corner at global
   route, from 2.51 ns in the first pass), since the tree builder builds each gated branch
