@@ -33,10 +33,11 @@ SIGNOFF PASS with every own check passing, and by the release run on that build 
 record "Release 1.1"). DR26 to DR30 are covered by the clean pass of release 1.2, ``make
 signoff`` from a clean checkout of commit 5e9a476, which built the base from commit
 7dff023 and ended SIGNOFF PASS with every own check passing, and by the release run on
-that build (run record "Release 1.2"). DR31 to DR35 are covered by the second clean pass
-of release 1.3, ``make signoff`` from a clean checkout of commit 9e931ea, whose sign-off,
-run again at commit e58aa70 with the two resolved pending rows removed, ended SIGNOFF PASS
-(run record "Release 1.3", section Second pass).
+that build (run record "Release 1.2"). DR31 to DR35 are covered by the fourth clean pass
+of release 1.3, ``make signoff`` from a clean checkout of commit 0b59a27, whose sign-off
+and own checks ran a second time on the same build and ended SIGNOFF PASS with every own
+check passing (run record "Release 1.3", section Fourth pass), as they were by the second
+clean pass, of commit 9e931ea (section Second pass).
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +381,8 @@ run again at commit e58aa70 with the two resolved pending rows removed, ended SI
        of 30, 83.3%, by the chip testbench alone, 26 of 30 with the fault bench); probe runs
        of back-pressure, refused MBIST starts and resets showed none of the others, and
        mutant 91 is proved to change no output (``make check-survivors``); at a release the
-       chip testbench alone stays under the bar (run record "Release 1.3", section Second
-       pass)
+       chip testbench alone stays under the bar (run record "Release 1.3", sections Second
+       pass and Fourth pass)
    * - DR33
      - The metal revision's checks on a new base. The ``[frozen]`` table of release 1.2
        (no cell added, removed, resized or moved, 32 nets rerouted), its fingerprint
@@ -392,7 +393,7 @@ run again at commit e58aa70 with the two resolved pending rows removed, ended SI
        kit's Liberty and goals on power. Its fingerprint is taken, not compared.
      - ``signoff/dst_chip.toml`` without the ``[frozen]`` table and ``make signoff``
        without the comparisons against release 1.1, in the continuous integration's early
-       checks on the full flow's placement; both clean passes of release 1.3, whose sign-off ran
+       checks on the full flow's placement; every clean pass of release 1.3, whose sign-off ran
        without the ``[frozen]`` table (run record "Release 1.3")
    * - DR34
      - The 20% weighted by a start-up. Over the whole workload run the processing units
@@ -404,7 +405,7 @@ run again at commit e58aa70 with the two resolved pending rows removed, ended SI
        and 0.44 of the input-phase power, with the processing-phase power not above
        release 1.2's. Both windows are measured on release 1.2 first.
      - sign-off's power check in both windows on the release 1.2 build (run record "Power
-       of release 1.2 in two windows") and on both clean passes of release 1.3, with
+       of release 1.2 in two windows") and on every clean pass of release 1.3, with
        ``scripts/continuous_power.py`` in ``make signoff`` (run record "Release 1.3")
    * - DR35
      - Sign-off's IR bar stands for the run average. The plan and the specification say
@@ -417,4 +418,4 @@ run again at commit e58aa70 with the two resolved pending rows removed, ended SI
        check.
      - ``signoff run --only power,ir`` with the window on the release 1.2 build (run
        record "Power of release 1.2 in two windows"); sign-off ir and ``check-ir`` in its
-       three modes on both clean passes of release 1.3 (run record "Release 1.3")
+       three modes on every clean pass of release 1.3 (run record "Release 1.3")

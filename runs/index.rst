@@ -290,3 +290,14 @@ removes.
      - 0
      - 58,133 (outline count)
      - 1.566
+   * - :doc:`release_1_3`, fourth pass
+     - 0b59a27, clean checkout; sign-off and own checks run a second time on the same build
+     - full flow, views, sign-off (SIGNOFF PASS), every own check passing; release run fails
+       its mutant bar
+     - +0.678 (extracted, all modes, kit Liberty)
+     - 0.00
+     - +0.012
+     - 0
+     - 0
+     - 58,133 (outline count)
+     - 1.566

@@ -41,26 +41,24 @@ Release 1.3 is a new base for power: 271 clock gates (183 new) planned from the 
 release 1.2 by unit, class and register group, a clock tree built with the kit's small
 buffers at its leaves, and revision 3 in the tie pairs (IDCODE 0x3D570001, ID 0x0D570102),
 with the function, outline and bond-out of release 1.2. Release 1.3 is signed off. Its
-second clean pass, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 9e931ea
-with an empty build folder, passed every check of sign-off but two stale pending rows,
-whose clock items it had cleared, and every own check but one that misread the new clock
-delay cells. Both were mended outside the flow (e58aa70, 9e18ce5), and on the same build
-the own check and the sign-off step then passed, the sign-off ending SIGNOFF PASS
-(runs/release_1_3.rst, section Second pass). Continuous-operation power is 30.94 mW
-against release 1.2's 63.56 mW (51% less), and processing-window power 38.90 mW against
-69.02 mW. `signoff run --release` on that build fails only its mutant bar: at a release
-the chip testbench alone counts, and it catches 25 of 30 mutants against the 85% asked.
-The first clean pass of 1.3 (0e63f8a) failed sign-off on two clock items, which the
-second pass fixes in the clock-tree stage. A third clean pass (ac88954) also brought the
-scan outputs and the TAP's outputs within 0.33 ns of their clock's mean arrival, and failed
-sign-off on one capacitance item, which a change to the ECO stage (0b59a27) mends on a
-continued database. A clean pass of 0b59a27 was still in sign-off when this was written
-(electrical and slack among its first 14 checks passed), so release 1.3 stays the second
-pass's build.
+fourth clean pass, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 0b59a27
+with an empty build folder, ended SIGNOFF PASS, and every one of the project's own checks
+passed (runs/release_1_3.rst, section Fourth pass). Its sign-off step and own checks were
+started a second time on the same build after the machine stopped every process during
+the first; no stage of the flow ran again. Every scan, TAP and output-port register is
+within 0.33 ns of its clock's mean arrival at the slow corner. Continuous-operation power
+is 30.97 mW against release 1.2's 63.56 mW (51% less), and processing-window power 38.94
+mW against 69.02 mW. `signoff run --release` on that build fails only its mutant bar: at
+a release the chip testbench alone counts, and it catches 25 of 30 mutants against the 85%
+asked. Three earlier clean passes stay in the record. The first (0e63f8a) failed sign-off
+on two clock items. The second (9e931ea) fixed them in the clock-tree stage and was signed
+off first, with the scan outputs and the TAP's `tdo_en` up to 0.66 ns from their clock's
+mean. The third (ac88954) moved those registers too and failed sign-off on one hold delay
+cell over its capacitance limit, which the ECO stage of 0b59a27 buffers.
 
-![layout](runs/release_1_3_second.png)
+![layout](runs/release_1_3_fourth.png)
 
-The picture is the final layout of release 1.3, second pass (runs/release_1_3.rst): macros in green,
+The picture is the final layout of release 1.3, fourth pass (runs/release_1_3.rst): macros in green,
 scan flops in orange, other cells in black, spare cells in magenta, decap in cyan, the
 keep-out in red.
 
@@ -71,7 +69,7 @@ keep-out in red.
 | 1.0 | c9fa8ba (build of 2aa7b25) | SIGNOFF PASS | "Release 1.0", runs/release_1_0.rst | `git checkout c9fa8ba`, then `make signoff` |
 | 1.1 | 7dff023 (build of cbd10fc) | SIGNOFF PASS | "Release 1.1", runs/release_1_1.rst | `git checkout 7dff023`, then `make signoff` |
 | 1.2 | 81a9a01 (build of 5e9a476) | SIGNOFF PASS | "Release 1.2", runs/release_1_2.rst | `git checkout 81a9a01`, then `make signoff`, on a full clone: it builds the base from commit 7dff023, checks its fingerprint and applies the patch |
-| 1.3 | 577d744 (build of 9e931ea, sign-off at e58aa70) | SIGNOFF PASS; the release run fails its mutant bar (25 of 30 by the chip testbench alone) | "Release 1.3", runs/release_1_3.rst, section Second pass | `git checkout 577d744`, then `make signoff` builds the base from the RTL |
+| 1.3 | 9a824dc (build of 0b59a27) | SIGNOFF PASS; the release run fails its mutant bar (25 of 30 by the chip testbench alone) | "Release 1.3", runs/release_1_3.rst, section Fourth pass | `git checkout 9a824dc`, then `make signoff` builds the base from the RTL |
 
 The closure pass built 2aa7b25, and release 1.0 is that build judged again at c9fa8ba.
 The commits in between change no input of a flow stage. `git diff 2aa7b25 c9fa8ba --stat`
@@ -92,19 +90,13 @@ runs/signoff.csv from that build, the run records and notes, and one Makefile ch
 makes `make views` run the kit master comparison ahead of sign-off instead of beside it;
 no input of a flow stage changes (`git diff 5e9a476 81a9a01 --stat`).
 
-Release 1.3 is the second clean pass's build of 9e931ea, whose sign-off step ran again at
-e58aa70 on the same build after two resolved pending rows were removed. 577d744 adds
-runs/signoff.csv from that run and the fingerprint, after 9e18ce5 gave the floorplan
-check its own clock tracer; none of these commits changes an input of a flow stage (`git
-diff 9e931ea 577d744 --stat`). After it, the flow's clock tracer in flow/scan_util.tcl
-also passes delay cells and the floorplan check calls it in place of its own copy. That
-file is an input of the floorplan, place and views stages, where the tracer finds no delay
-cell (the build's floorplan and placement hold none, and the views do not call it), so
-their results cannot change; the release was not rebuilt with it. Later commits change the
-clock-tree stage's port-register query (ac88954), the regrouping in scan stitching (569af31,
-shown to give the same chains) and the ECO stage (0b59a27), so a checkout of a later
-commit builds a different layout from release 1.3 (runs/release_1_3.rst, section Third
-pass).
+Release 1.3 is the fourth clean pass's build of 0b59a27. 9a824dc adds runs/signoff.csv
+from that build and its fingerprint (flow/fingerprint_1_3.txt); the commits in between
+change only the README, the run records and a layout picture, and none changes an input
+of a flow stage (`git diff 0b59a27 9a824dc --stat`). The second clean pass, the build of
+9e931ea judged again at 577d744, was signed off first as release 1.3 and stays in the
+record, section Second pass; its scan and TAP port registers stand farther from their
+clock's mean.
 
 ## Targets and results
 
@@ -115,15 +107,15 @@ checkout of cbd10fc (runs/release_1_1.rst). The release 1.2 column comes from th
 pass of release 1.2, `make signoff NUM_CORES=8` on a clean checkout of 5e9a476, timed with
 the kit's own Liberty (runs/release_1_2.rst). "signoff" means `signoff run
 signoff/dst_chip.toml`; the other checks are the project's own. The release 1.3 column
-comes from the second clean pass, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on a
-clean checkout of 9e931ea with an empty build folder, whose sign-off step ran again on the
-same build at e58aa70 (runs/release_1_3.rst, section Second pass), timed with the kit's own
-Liberty; the first pass's figures stay in that record.
+comes from the fourth clean pass, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on a
+clean checkout of 0b59a27 with an empty build folder, whose sign-off step and own checks
+ran a second time on the same build (runs/release_1_3.rst, section Fourth pass), timed
+with the kit's own Liberty; the earlier passes' figures stay in that record.
 
-| target | limit | release 1.0 (2aa7b25), signed off | release 1.1 (cbd10fc), signed off | release 1.2 (5e9a476), signed off | release 1.3 (second clean pass of 9e931ea, sign-off at e58aa70), signed off | check |
+| target | limit | release 1.0 (2aa7b25), signed off | release 1.1 (cbd10fc), signed off | release 1.2 (5e9a476), signed off | release 1.3 (fourth clean pass of 0b59a27), signed off | check |
 |---|---|---|---|---|---|---|
-| core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.662 ns (slow), hold +0.032 ns (fast) | setup +0.664 ns (slow), hold +0.032 ns (fast) | setup +0.533 ns (slow), hold +0.020 ns (fast), kit Liberty | setup +0.656 ns (slow), hold +0.020 ns (fast), kit Liberty | signoff slack |
-| clock pins and port registers | slew at most 150 ps at typical; port registers within 0.5 ns of their clock's mean arrival | passed | passed | passed | passed: 85.24 ps at most (typical); output port registers 0.148 ns from the mean at the slow corner | signoff clocks |
+| core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.662 ns (slow), hold +0.032 ns (fast) | setup +0.664 ns (slow), hold +0.032 ns (fast) | setup +0.533 ns (slow), hold +0.020 ns (fast), kit Liberty | setup +0.678 ns (slow), hold +0.012 ns (fast), kit Liberty | signoff slack |
+| clock pins and port registers | slew at most 150 ps at typical; port registers within 0.5 ns of their clock's mean arrival | passed | passed | passed | passed: 83.53 ps at most (typical); output port registers 0.151 ns, scan port registers 0.086 ns and `tck` port registers 0.327 ns from the mean at the slow corner | signoff clocks |
 | frame processing (`frame_cycles`) | under 1,000,000 cycles | 758,881 | 758,881 | 758,881 | 758,881 | bench, workload |
 | MBIST March C- on ten macros (`mbist_cycles`) | under 50,000 cycles | 20,521, passing on the final netlist | 20,521, passing on the final netlist | 20,521, passing on the final netlist | 20,521, passing on the final netlist | bench, mbist; signoff gatesim |
 | MBIST finds a planted fault and names its macro | one macro of each kind | as specified on the RTL and the final netlist (netlist run by hand from d9173c5) | as specified, the netlist run inside `make signoff` | as specified, the netlist run inside `make signoff` | as specified, the netlist run inside `make signoff` | fault test in signoff bench; check-mbist-faults |
@@ -137,18 +129,18 @@ Liberty; the first pass's figures stay in that record.
 | eight scan chains within one flop | 1 flop | 1,654 to 1,655 flops, shift simulation through every chain | the same, 158 spare flops left out | the same, shift through every chain | 1,652 to 1,653 flops, 158 spare flops left out, shift through every chain | check-scan |
 | scan-data wirelength | under 8% | 6.92% | 6.89% | 6.88% | 6.17% | check-routed |
 | hold buffers | under 8% of cell area | 4.86% | 4.97% | 4.97% | 4.92% after the ECO stage | check-routed |
-| static IR drop per rail at 1.25 times each mode | 2% | VDD 1.071% (functional peak), 1.160% (MBIST), 0.788% (shift); VSS 0.934% at most | VDD 1.025% (functional peak), 1.223% (MBIST), 0.788% (shift); VSS 0.932% at most | VDD 1.025% (functional peak), 1.223% (MBIST), 0.788% (shift); VSS 0.932% at most | VDD 1.373% (functional peak), 1.353% (MBIST), 0.860% (shift); VSS 0.753% at most | check-ir, signoff ir |
+| static IR drop per rail at 1.25 times each mode | 2% | VDD 1.071% (functional peak), 1.160% (MBIST), 0.788% (shift); VSS 0.934% at most | VDD 1.025% (functional peak), 1.223% (MBIST), 0.788% (shift); VSS 0.932% at most | VDD 1.025% (functional peak), 1.223% (MBIST), 0.788% (shift); VSS 0.932% at most | VDD 1.321% (functional peak), 1.299% (MBIST), 0.850% (shift); VSS 0.950% at most | check-ir, signoff ir |
 | supply pins on their nets | all | all | all | all | all | signoff grid |
 | signal wires on TopMetal1 and TopMetal2 | 0 um each | 0 um and 0 um | 0 um and 0 um | 0 um and 0 um | 0 um and 0 um | signoff goals |
 | slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items | 37 of 37 items | 37 of 37 items | 37 of 37 items | signoff electrical |
 | parasitics on every loaded net | all | all | all | all | all | signoff parasitics |
 | DRC and LVS | clean | 0 DRC markers (main rules and density), LVS 28 of 28 | 0 DRC markers (main rules and density), LVS 28 of 28 | 0 DRC markers (main rules and density), LVS 28 of 28; kit LVS deck with black-box SRAMs and pads: match | 0 DRC markers (main rules and density), LVS 28 of 28; kit LVS deck with black-box SRAMs and pads: match | signoff drc, lvs |
-| spare groups | about 120, about 1.5% of cell area, every cell within about 150 um | none | 158 groups, 2.15%, farthest cell 141.3 um | 158 groups; ten spares taken by the patch, the rest tied, open and dont_touch | 158 groups, 2.34%, farthest cell 141.3 um, all tied, open and dont_touch | check-spares |
+| spare groups | about 120, about 1.5% of cell area, every cell within about 150 um | none | 158 groups, 2.15%, farthest cell 141.3 um | 158 groups; ten spares taken by the patch, the rest tied, open and dont_touch | 158 groups, 2.34%, farthest cell 140.9 um, all tied, open and dont_touch | check-spares |
 | revision bits | twelve tie pairs, values of 1.0 | none | twelve pairs side by side, IDCODE 0x1D570001 and ID 0x0D570100 | IDCODE 0x2D570001 and ID 0x0D570101, bits 28, 29 and ID 0 moved within their pairs | IDCODE 0x3D570001 and ID 0x0D570102 | check-revision; signoff bench and gatesim |
 | decap | kept to the final database | none | 15,028 cells, 154,583 um2, 0.561 nF, all kept | 15,028 cells, all kept | 15,680 cells, 161,226 um2, 0.585 nF, all kept | check-decap |
 | bond-out | that of release 1.0 | | 72 pads with the cell, function and bond-pad centre of 1.0 | that of 1.0 | that of 1.0 | check-bondout |
 | coded frames against an independent decoder | bit-exact | ffmpeg PCM identical on every coded frame | unchanged | unchanged | unchanged | make check-model |
-| workload power at the typical corner | none before release 1.3, which must be at least 20% below release 1.2 in continuous operation and not above it in processing | 67.78 mW over the run | 7.5 mW below release 1.0, over the run | 60.88 mW over the run; 69.02 mW processing, 56.60 mW input, 63.56 mW in continuous operation (measured at 81a9a01 on the clean pass's build, runs/power_1_2.rst) | 38.90 mW processing, 20.80 mW input, 30.94 mW in continuous operation (51% below 1.2, limit 50.85 mW); 28.09 mW over the whole run |  signoff power, with `-D power_window=` for the windows |
+| workload power at the typical corner | none before release 1.3, which must be at least 20% below release 1.2 in continuous operation and not above it in processing | 67.78 mW over the run | 7.5 mW below release 1.0, over the run | 60.88 mW over the run; 69.02 mW processing, 56.60 mW input, 63.56 mW in continuous operation (measured at 81a9a01 on the clean pass's build, runs/power_1_2.rst) | 38.94 mW processing, 20.83 mW input, 30.97 mW in continuous operation (51% below 1.2, limit 50.85 mW); 28.12 mW over the whole run |  signoff power, with `-D power_window=` for the windows |
 
 ## RTL freeze
 
@@ -247,9 +239,19 @@ power from 69.02 to 38.90 mW, with the kit's Liberty at the typical corner on th
 workload. The first clean pass (0e63f8a) failed sign-off's clock check on two items; its
 record stays in the same file.
 
-Closed after release 1.3: scan stitching regroups a chain's flops in one list of entries,
-and on the release build's placement it gave the same chains, pin map and database as
-before (569af31, runs/release_1_3.rst, section Third pass).
+Closed in the fourth pass of release 1.3 (runs/release_1_3.rst, sections Third pass and
+Fourth pass): the clock-tree stage's query of port registers follows an output pad's data
+and enable pins back through combinational cells and an input pad forward, so it finds the
+scan outputs behind their AND gate and the TAP's `tdo_en` (ac88954); a falling-edge port
+register's own inverter moves to an earlier net of its clock instead of a new buffer; the
+ECO stage buffers a driver that has no stronger size (0b59a27); scan stitching regroups a
+chain's flops in one list of entries, with the same chains, pin map and database as before
+on the release build's placement (569af31); and the clean `make signoff` of 0b59a27, which
+ended SIGNOFF PASS with every own check passing. Every port register is within 0.33 ns of
+its clock's mean at sign-off at the slow corner (scan ports 0.086 ns and `tck` ports 0.327
+ns, from 0.517 and 0.656 ns in the second pass). On that build `make check-cases` saw every
+own check fail on its bad input, the kit's LVS deck with black-box SRAMs and pads matched
+the views, and `make fingerprint` took the fingerprint of the 1.3 files (not compared).
 
 Open for release 1.3:
 - `signoff run --release` fails its mutant bar: at a release only the chip testbench
@@ -257,16 +259,6 @@ Open for release 1.3:
   mutant 14 is caught only by the fault test and mutants 16, 20, 25 and 29 showed at no
   port in any probe (runs/release_1_3.rst, section Survivors); the chip testbench is held
   and the design is not changed to remove them;
-- in the release build the scan port registers stand up to 0.517 ns and the `tck` ones
-  0.656 ns from their clock's mean at the slow corner, within sign-off's limits (1.2 and
-  1.5 ns) but over the 0.4 ns asked of the tree, because the clock-tree stage's query of
-  port registers missed the scan outputs behind their AND gate and the TAP's `tdo_en` on
-  the `tdo` pad's enable; the query follows both from ac88954, and the third clean pass
-  gave 0.086 and 0.327 ns at sign-off (0.064 and 0.200 typical, 0.046 and 0.124 fast), but
-  its sign-off failed on one hold delay cell at 308 fF against 300 fF, which the ECO change
-  of 0b59a27 mends on a continued database (electrical 37 of 37, slack 72 of 72, clocks 38
-  of 38); a complete clean pass of 0b59a27, with the release run, bad inputs and
-  fingerprint, is not recorded;
 - the filter's bank gates still set the clock skew (1.70 ns at the slow corner at global
   route, from 2.51 ns in the first pass), since the tree builder builds each gated branch
   on its own;
@@ -297,8 +289,11 @@ Known weaknesses, found by analysis and not by a failing check:
   where the stage runs it, five cells reach every port register of this design, but on a
   routed database the stage timing script finds the last of them at the eighth cell;
 - the falling-edge `tdo` and `tdo_en` registers stay about 0.19 ns late at the clock tree
-  and 0.33 ns at sign-off (slow corner) in the third pass, set by the `tck` pad's slow
-  falling edge;
+  and 0.33 ns at sign-off (slow corner) in the third and fourth passes, set by the `tck`
+  pad's slow falling edge;
+- hold repair can leave a delay cell at the start of a long wire, which the ECO stage then
+  buffers (one in the fourth pass), rather than hold repair avoiding it, and the ECO
+  stage's two buffer branches repeat the same placement and insertion commands;
 - releases 1.0 and 1.1 read the same IDCODE (0x1D570001) and ID (0x0D570100), although
   their placements and scan chain orders differ, so a tester cannot tell their dies apart
   and must not load patterns made for one into the other; release 1.2 reads revision 2 and
