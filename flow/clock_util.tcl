@@ -67,6 +67,9 @@ proc dst_launching_registers {iterms} {
         }
         set iterms $inputs
     }
+    if {[llength $iterms]} {
+        utl::warn FLW 893 "register search stopped eight cells back with [llength $iterms] pins left, such as [[[lindex $iterms 0] getInst] getName]"
+    }
     return $found
 }
 
@@ -102,6 +105,9 @@ proc dst_capturing_registers {net} {
             }
         }
         set nets $outputs
+    }
+    if {[llength $nets]} {
+        utl::warn FLW 894 "register search stopped eight cells forward with [llength $nets] nets left, such as [[lindex $nets 0] getName]"
     }
     return $found
 }

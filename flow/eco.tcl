@@ -173,13 +173,21 @@ proc dst_remove_fill {} {
     utl::info FLW 879 "ECO: $removed fill cells removed"
 }
 
+# an sg13g2_buf_4 at the pin, driving the given load pins
+proc dst_buffer_beside {iterm loads name} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set location [$iterm getAvgXY]
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 -buffer_name $name \
+        -location [list [expr {[lindex $location 1] / double($dbu)}] [expr {[lindex $location 2] / double($dbu)}]]
+}
+
 # the stock repair_design, tried here first, sized its new nets from wire-load models and
 # put weak buffers on long routed wires. Drivers are upsized instead, which keeps every
 # net and its extracted load, and where the driver is already the strongest of its family
 # a buffer goes beside the load pin or the driver that is over its limit
 proc dst_limit_repair {} {
-    global block buffered
-    set dbu [$block getDbUnitsPerMicron]
+    global buffered
     for {set round 1} {$round <= 4} {incr round} {
         set changed 0
         set tried {}
@@ -192,9 +200,7 @@ proc dst_limit_repair {} {
             if {[dst_upsize $driver]} {
                 incr changed
             } elseif {[$iterm isInputSignal] && ![dict exists $buffered $name]} {
-                set location [$iterm getAvgXY]
-                insert_buffer -load_pins [sta::find_pin $name] -buffer_cell sg13g2_buf_4 -buffer_name eco_slew \
-                    -location [list [expr {[lindex $location 1] / double($dbu)}] [expr {[lindex $location 2] / double($dbu)}]]
+                dst_buffer_beside $iterm [sta::find_pin $name] eco_slew
                 dict set buffered $name 1
                 utl::info FLW 878 "$name: buffer beside the pin"
                 incr changed
@@ -207,9 +213,7 @@ proc dst_limit_repair {} {
                         lappend loads [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
                     }
                 }
-                set location [$iterm getAvgXY]
-                insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 -buffer_name eco_drive \
-                    -location [list [expr {[lindex $location 1] / double($dbu)}] [expr {[lindex $location 2] / double($dbu)}]]
+                dst_buffer_beside $iterm $loads eco_drive
                 dict set buffered $name 1
                 utl::info FLW 892 "$name: buffer beside the driver for [llength $loads] loads"
                 incr changed

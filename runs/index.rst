@@ -301,3 +301,14 @@ removes.
      - 0
      - 58,133 (outline count)
      - 1.566
+   * - :doc:`release_1_3`, script changes after the release
+     - the release build of 0b59a27, copied, with the query warnings and the ECO procedure
+     - clock tree and ECO stage again (global route and routing skipped by their hashes);
+       both databases identical to the release build's
+     - +0.678 (ECO stage, extracted, slow)
+     - 0.00
+     - +0.012 (ECO stage, extracted, fast)
+     - 0
+     - 0
+     - 58,133 (outline count)
+     - 1.566

@@ -96,7 +96,12 @@ change only the README, the run records and a layout picture, and none changes a
 of a flow stage (`git diff 0b59a27 9a824dc --stat`). The second clean pass, the build of
 9e931ea judged again at 577d744, was signed off first as release 1.3 and stays in the
 record, section Second pass; its scan and TAP port registers stand farther from their
-clock's mean.
+clock's mean. A later commit adds the warnings of the port-register query and puts the ECO
+stage's two buffer insertions into one procedure. On a copy of the release build, `make
+eco` with them ran the clock-tree and ECO stages again, skipped global route and routing
+by their hashes, and wrote clock-tree and ECO databases identical to the release's
+(SHA-256), so a checkout of that commit builds the layout of release 1.3
+(runs/release_1_3.rst, section Fourth pass).
 
 ## Targets and results
 
@@ -285,15 +290,15 @@ routed. Any later step that routes the database again must repeat that loop.
 
 Known weaknesses, found by analysis and not by a failing check:
 - the clock-tree stage's query of port registers stops eight cells from a pad, buffers
-  and delay cells counted, without a warning for a register beyond; before hold repair,
-  where the stage runs it, five cells reach every port register of this design, but on a
-  routed database the stage timing script finds the last of them at the eighth cell;
+  and delay cells counted, so a register beyond is not moved; it then warns (FLW-0893
+  back from an output, FLW-0894 forward from an input, added after release 1.3), and
+  neither warning appears in the clock-tree stage of release 1.3 or with the stage timing
+  script on its final database, where the last port register is found at the eighth cell;
 - the falling-edge `tdo` and `tdo_en` registers stay about 0.19 ns late at the clock tree
   and 0.33 ns at sign-off (slow corner) in the third and fourth passes, set by the `tck`
   pad's slow falling edge;
 - hold repair can leave a delay cell at the start of a long wire, which the ECO stage then
-  buffers (one in the fourth pass), rather than hold repair avoiding it, and the ECO
-  stage's two buffer branches repeat the same placement and insertion commands;
+  buffers (one in the fourth pass), rather than hold repair avoiding it;
 - releases 1.0 and 1.1 read the same IDCODE (0x1D570001) and ID (0x0D570100), although
   their placements and scan chain orders differ, so a tester cannot tell their dies apart
   and must not load patterns made for one into the other; release 1.2 reads revision 2 and
