@@ -700,10 +700,10 @@ and the forwarded clock leave together within 0.15 ns of the mean arrival of ``c
 the 17.7 ns output budget is timed with them. Their clock arrives 2.90 ns after the
 ``clk`` pin at the slow corner, against 2.97 ns in the first pass of release 1.3, because
 the tree as a whole is shorter; the budget at the receiver counts from ``out_clk`` and does
-not change. The scan-out registers are within 0.09 ns of the mean arrival of ``clk``, and
-the ``tdo`` and ``tdo_en`` registers 0.33 ns after the mean arrival of ``tck`` at the slow
-corner, well inside the 16 ns and 25 ns budgets. In ``shift`` the gates are held open by ``scan_en`` on
-their test enable, so every chain shifts on every edge as before. The eight chains are
+not change. The scan port registers are within 0.09 ns of the mean arrival of ``clk``, and
+the ``tdo`` and ``tdo_en`` registers at most 0.33 ns after the mean arrival of ``tck`` at
+the slow corner, well inside the 16 ns and 25 ns budgets. In ``shift`` the gates are held
+open by ``scan_en`` on their test enable, so every chain shifts on every edge as before. The eight chains are
 stitched again by placement, so their order differs from release 1.2's, and the chain map
 of the 1.3 views must be used with its IDCODE. Release 1.3 is signed off by the fourth
 clean pass of its record, and ``signoff run --release`` on that build fails only its
