@@ -296,7 +296,8 @@ launch, three ``clk`` cycles later. ``out_valid`` high marks a byte, and ``out_d
 ``out_ready`` is asynchronous and passes a two-flop synchronizer on ``clk``. A byte is
 launched in phase 1 only if one is available and the synchronized ``out_ready`` is high.
 After the receiver drives ``out_ready`` low, it must still take up to two bytes, the one
-on the port and at most one more. After it drives ``out_ready`` high again, the next
+on the port and at most one more, which is launched within four ``clk`` cycles of the fall
+at the pin. After it drives ``out_ready`` high again, the next
 byte is launched within two ``out_clk`` periods.
 
 Deadline errors
@@ -310,13 +311,22 @@ ring read for it. Two events are deadline errors:
 * a frame completes while another complete frame is already waiting for the sequencer.
   The new frame is dropped and does not appear in the stream.
 
+A dropped frame is not open, so its later overwrite is not a second deadline error.
+
 A deadline error sets STATUS.deadline_error and adds one to ERROR_COUNT, which holds at
 0xFFFFFF once it reaches it. ``out_error``
 follows STATUS.deadline_error from the next phase 1, so it stays high until a core reset
 or a write of 1 to that bit. If the error hits a frame before its header word is written, the
 frame is replaced by a header word with bad set, plain clear and length 0, with no
 bytes. If it hits later, the frame is still sent with exactly the length that its header
-announced, cut or filled with zeros, and only ``out_error`` shows the loss.
+announced, cut or filled with zeros, and only ``out_error`` shows the loss. Its bytes after
+the error are undefined, because the coder goes on over whatever the rings then hold, and
+the frame can even come out intact.
+
+``out_error`` marks no frame. After it rises, the damaged frame, if any, is the last one
+whose header word was written before the rise, and it may still be in the FIFO. A frame
+lost before its header carries bad, and a dropped frame is absent. A write of 1 to
+STATUS.deadline_error before the damaged frame has left the port ends ``out_error`` early.
 
 
 Registers
@@ -367,17 +377,19 @@ not listed read 0.
      - FRAME_CYCLES
      - RO
      - 0
-     - [23:0] ``frame_cycles`` of the last frame
+     - [23:0] ``frame_cycles`` of the last frame; saturates at 0xFFFFFF
    * - 0x06
      - MAX_FRAME_CYCLES
      - RO
      - 0
-     - [23:0] the largest ``frame_cycles`` since the last accepted enable
+     - [23:0] the largest ``frame_cycles`` since the last accepted enable; saturates at
+       0xFFFFFF
    * - 0x08 to 0x0D
      - ORDER0 to ORDER5
      - RO
      - 0
      - [7:0] filter order and [14:8] table length of channel 0 to 5 in the last frame
+       analysed, plain frames included
    * - 0x10
      - SCRATCH
      - RW
@@ -388,7 +400,9 @@ not listed read 0.
 the cycle in which the frame's last FIFO word is written. STATUS.busy is high while the
 sequencer is processing a frame, STATUS.fifo_empty while the FIFO holds no word, and
 STATUS.mbist_active while MBIST runs. Writing 1 to a W1C bit clears it, and writing 0
-leaves it.
+leaves it. An ORDER register's order changes when the channel's recursion ends and its
+table length when the channel's table is built, so the two fields belong to one frame
+only from the end of that frame's analysis until the next frame's analysis starts.
 
 Enable
 ------
@@ -446,11 +460,12 @@ launches ``ring_dout`` on the rising edge, and both lines are 0 while idle.
 
 After the command's last bit, the interface passes the access to the register file with
 a four-phase request and acknowledge, and the register file acts on it once. While the
-core is out of reset, the response's start bit follows the command's last bit within
-eight ``ring_clk`` cycles. ``ring_dout`` returns to 0 after the last data bit. The
-interface looks for a start bit again only after that, so a command that starts before
-the response has ended is ignored. The host keeps ``ring_din`` at 0 until it has sampled
-the 0 that follows the response.
+core is out of reset, the response's start bit is launched at most eight rising
+``ring_clk`` edges after the edge that samples the command's last bit. ``ring_dout``
+returns to 0 after the last data bit. The interface looks for a start bit again only
+after that. A command must not start before the response has ended. Its bits up to the
+end of the response are ignored, and a 1 sampled after that starts a new command. The
+host keeps ``ring_din`` at 0 until it has sampled the 0 that follows the response.
 
 
 Test access port
@@ -582,9 +597,10 @@ a register access and loses an MBIST start request, as the table shows.
      - no effect
      - high impedance
 
-Each port also stays as in the table until its logic has left reset, which takes two
-edges of the domain's clock after the release for ``rst_n`` and ``ring_rst_n``. The
-register file acts on a request from the first ``clk`` cycle after that. The ring
+Each port also stays as in the table until its logic has left reset. After the release
+of ``rst_n`` or ``ring_rst_n`` that takes two rising edges of the domain's clock, and a
+port can first change at the third. The register file acts on a request from the first
+``clk`` cycle after its logic has left reset. The ring
 interface recognizes a start bit from the third rising ``ring_clk`` edge after the
 release. The TAP acts on the first rising ``tck`` edge after the release of ``trst_n``.
 The minimum length of each reset and its effect inside the chip are given in the
@@ -638,4 +654,5 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - A frame that completes while the previous frame is still being coded
      - It waits. One frame can wait, and a second is dropped as a deadline error.
    * - A ring command during a response
-     - Ignored.
+     - Not allowed. Its bits up to the end of the response are ignored, and a 1 sampled
+       after that starts a new command.

@@ -270,12 +270,11 @@ is sent is as long as the plain frame (28,225 bytes). Written over 225,793 cycle
 comes at one byte per eight cycles at most, while the port empties the FIFO at one byte
 per four cycles.
 
-A plain frame is 7,058 FIFO words with its header word. At one byte every four cycles, a
-plain frame holds the port for 7,058 x 16 = 112,928 cycles. The packer fills the
-1,024-word FIFO and then follows the port, and writes the last word about (7,058 -
-1,024) x 16 = 96,500 cycles after the frame choice. A plain frame therefore takes about
-309,800 + 225,793 + 1,000 + 96,500 = 633,100 cycles, and the port finishes 16,384 cycles
-after that.
+A plain frame is 7,058 FIFO words with its header word. The packer spends four cycles on
+each plain byte, the port's own rate, so the FIFO never fills. With a receiver that never
+stalls, the port sends the header word and the frame's bytes back to back (28,228 x 4
+cycles), and the last word leaves the port about 20 cycles after it is written. A plain
+frame takes about 642,400 cycles.
 
 A ring holds 65,536 bits, 1.74 frames. After the last bit of frame *k* the framer
 reaches the first word of frame *k* again (1024 - 588) x 64 x 36 = 1,004,544 cycles
