@@ -294,8 +294,8 @@ The chip has eight scan chains, stitched by placement after the flops were repla
 scan flops. A lockup latch (``sg13g2_dllrq_1``) stands at each change of clock domain
 along a chain. Each chain reaches its ``scan_out`` pad through an AND gate with
 ``test_mode``, so the pad stays low outside test mode. The first stages of the
-synchronizers and the two falling-edge flops that launch ``tdo`` and its enable are in no
-chain.
+synchronizers and the three falling-edge flops, which launch ``tdo`` and its enable and
+hold the MBIST start toggle, are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +437,8 @@ be high, because a start requested during a core reset is lost. From Run-Test/Id
 tester:
 
 #. loads MBIST_CTRL (0b1000) into the instruction register,
-#. shifts a 1 into the data register and passes Update-DR, which requests the start,
+#. shifts a 1 into the data register and passes Update-DR, whose falling ``tck`` edge
+   requests the start (``tck`` may stop low there),
 #. loads MBIST_STATUS (0b1001), and
 #. repeats Capture-DR and Shift-DR of the 16-bit status until done is set, then reads
    fail and the fail map.

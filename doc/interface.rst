@@ -500,7 +500,8 @@ pad 15 ns after the falling edge.
    * - MBIST_CTRL
      - 0b1000
      - 1
-     - captures 0. Update-DR with 1 requests an MBIST start.
+     - captures 0. Update-DR with 1 requests an MBIST start at the falling edge of
+       ``tck`` in Update-DR, so ``tck`` may stop low there.
    * - MBIST_STATUS
      - 0b1001
      - 16

@@ -601,7 +601,8 @@ that balance. The 17.7 ns output budget is timed with the gate delay in both pat
        high.
    * - ``tck`` to ``clk``
      - MBIST start
-     - A toggle on ``tck`` through a two-flop synchronizer and a change detect.
+     - A toggle, flipped on the falling edge of ``tck`` in Update-DR, through a two-flop
+       synchronizer and a change detect.
    * - ``clk`` to ``tck``
      - MBIST done, fail, running, start refused and the fail map
      - Two-flop synchronizers. The bits are held stable while the TAP reads them.
@@ -1068,8 +1069,8 @@ Scan
 ----
 
 The floorplan step replaces all flops with scan flops before the power grid is built,
-except the first stages of the synchronizers and the two falling-edge flops that launch
-``tdo`` and its enable. A falling-edge flop behind a rising-edge one would only copy its
+except the first stages of the synchronizers and the three falling-edge flops, which
+launch ``tdo`` and its enable and hold the MBIST start toggle. A falling-edge flop behind a rising-edge one would only copy its
 neighbour's bit. After global placement the flow stitches eight chains ordered by
 placement, with lengths within one flop of each other. A lockup latch
 (``sg13g2_dllrq_1``) is placed at each change of clock domain along a chain. Each chain

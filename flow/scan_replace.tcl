@@ -23,7 +23,8 @@ foreach inst [$block getInsts] {
     }
 
     # a falling-edge flop behind a rising-edge one in a chain only copies its neighbour, and
-    # at a chain's head it would leave the scan input 4 ns, so the two tdo flops stay out
+    # at a chain's head it would leave the scan input 4 ns, so the falling-edge flops (tdo,
+    # its enable and the MBIST start toggle) stay out
     if {[dst_falling_edge $inst]} {
         lappend falling [$inst getName]
         continue

@@ -130,9 +130,11 @@ module dst_tap (
         end
     end
 
-    // a trst_n that cleared a set toggle would look like a start request to the core,
-    // so the toggle is reset with the core instead
-    always @(posedge tck or negedge core_rst_n) begin
+    // the start is requested on the falling edge in Update-DR, where IEEE 1149.1 updates a
+    // data register, so it comes with tck stopped low there; a trst_n that cleared a set
+    // toggle would look like a start request to the core, so the toggle is reset with the
+    // core instead
+    always @(negedge tck or negedge core_rst_n) begin
         if (!core_rst_n)
             mbist_start_toggle <= 1'b0;
         else if (state == UPDATE_DR && instruction == MBIST_CTRL && dr_shift[0])

@@ -164,4 +164,4 @@ reason = "resets the TAP controller and instruction register directly, asserted 
 scheme = "other"
 from = ["u_core.u_reset_sync.release_second"]
 to = ["u_core.u_tap.mbist_start_toggle"]
-reason = "the core reset holds the bist start toggle clear together with its synchronizer, so that no start is seen after the reset; the release is not synchronized to tck, but the toggle's input equals its cleared value unless an MBIST start is updated in that same tck cycle"
+reason = "the core reset holds the bist start toggle clear together with its synchronizer, so that no start is seen after the reset; the release is not synchronized to tck, but the toggle's input equals its cleared value unless an MBIST start is updated at the falling tck edge in Update-DR that meets the release"

@@ -76,6 +76,7 @@ module mbist_tb;
     reg          stuck_fifo;
     reg          last_done;
     reg  [10:0]  status_at_done;
+    reg          started;
 
     dst_mbist dut (
         .clk           (clk),
@@ -408,10 +409,8 @@ module mbist_tb;
         end
     endtask
 
-    task tap_run;
+    task tap_wait_done;
         begin
-            tap_instruction(4'b1000);
-            tap_data(1, 32'd1);
             polls = 0;
             tap_status;
             while (tap_captured[0] !== 1'b1 && polls < 200) begin
@@ -419,6 +418,14 @@ module mbist_tb;
                 tap_status;
                 polls = polls + 1;
             end
+        end
+    endtask
+
+    task tap_run;
+        begin
+            tap_instruction(4'b1000);
+            tap_data(1, 32'd1);
+            tap_wait_done;
         end
     endtask
 
@@ -446,6 +453,7 @@ module mbist_tb;
         stuck_ring3 = 1'b0;
         stuck_fifo = 1'b0;
         last_done = 1'b0;
+        started = 1'b0;
         last_bist_en = 1'b0;
         last_men = 5'd0;
         last_bist_men = 5'd0;
@@ -608,6 +616,25 @@ module mbist_tb;
         repeat (10) tap_clock(1'b0, 1'b0);
         tap_status;
         check(tap_captured, 32'h0000_008b, "tap status of a refused start");
+
+        // start with tck stopped low in update-dr
+        allowed = 1'b1;
+        tap_instruction(4'b1000);
+        tap_clock(1'b1, 1'b0);
+        tap_clock(1'b0, 1'b0);
+        tap_clock(1'b0, 1'b0);
+        tap_clock(1'b1, 1'b1);
+        tap_clock(1'b1, 1'b0);
+        started = 1'b0;
+        repeat (1000) begin
+            @(negedge clk);
+            if (active === 1'b1)
+                started = 1'b1;
+        end
+        check({31'd0, started}, 32'd1, "run started with tck stopped in update-dr");
+        tap_clock(1'b0, 1'b0);
+        tap_wait_done;
+        check(tap_captured, 32'h0000_0001, "tap status after a start with tck stopped");
 
         if (errors == 0)
             $display("MBIST PASS");

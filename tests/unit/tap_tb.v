@@ -24,6 +24,7 @@ module tap_tb;
     reg [31:0] captured;
     reg [3:0]  ir_captured;
     integer    bit_index;
+    reg        toggle_before;
 
     dst_tap dut (
         .tck                 (tck),
@@ -205,6 +206,19 @@ module tap_tb;
         #20;
         core_rst_n = 1'b1;
         check({31'd0, mbist_start_toggle}, 32'd0, "toggle after core reset");
+
+        // start with tck stopped low in update-dr
+        shift_ir(4'b1000);
+        toggle_before = mbist_start_toggle;
+        clock(1'b1, 1'b0);
+        clock(1'b0, 1'b0);
+        clock(1'b0, 1'b0);
+        clock(1'b1, 1'b1);
+        clock(1'b1, 1'b0);
+        #500;
+        check({31'd0, mbist_start_toggle ^ toggle_before}, 32'd1, "start toggle with tck stopped in update-dr");
+        clock(1'b0, 1'b0);
+        check({31'd0, mbist_start_toggle ^ toggle_before}, 32'd1, "no second toggle leaving update-dr");
 
         // five tms high cycles reach test-logic-reset from any state
         shift_ir(4'b1111);
