@@ -444,7 +444,8 @@ tester:
    fail and the fail map.
 
 The status bits pass two-flop synchronizers on ``tck``, so a Capture-DR at least two
-``tck`` cycles after a change sees it. A run without a fault ends with MBIST_STATUS at
+``tck`` cycles after a change sees it. Done is set one ``clk`` cycle after fail and the
+fail map take their final values, so a capture that shows done also shows them. A run without a fault ends with MBIST_STATUS at
 0x0001. If start_refused is set instead of running, the encoder was enabled or still held
 data. After MBIST the encoder starts again only through a new enable, and the memory
 contents are not kept.

@@ -531,7 +531,9 @@ The start request crosses into the core as a toggle. A start is accepted only if
 CONTROL.enable is 0, the sequencer is idle, the FIFO is empty and the output port is
 idle. A refused start, including one requested while MBIST runs, sets start_refused. The
 status bits pass two-flop synchronizers on ``tck`` and are held stable while the TAP
-reads them, so a Capture-DR at least two ``tck`` cycles after a change sees it. After
+reads them, so a Capture-DR at least two ``tck`` cycles after a change sees it. Done is
+set one ``clk`` cycle after fail and the fail map take their final values, so a capture
+that shows done also shows them. After
 MBIST, the encoder is started again only through a new enable.
 
 To run MBIST, the tester loads MBIST_CTRL, shifts in a 1 and passes Update-DR. It then

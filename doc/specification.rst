@@ -605,7 +605,9 @@ that balance. The 17.7 ns output budget is timed with the gate delay in both pat
        synchronizer and a change detect.
    * - ``clk`` to ``tck``
      - MBIST done, fail, running, start refused and the fail map
-     - Two-flop synchronizers. The bits are held stable while the TAP reads them.
+     - Two-flop synchronizers. The bits are held stable while the TAP reads them. Done
+       is set one ``clk`` cycle after the last change of fail and the fail map, so with
+       the 5 ns bound a capture that shows done also shows their final values.
 
 All crossing paths and asynchronous inputs are bounded by a maximum delay of 5 ns
 without clock latency. Their hold checks are removed because the synchronizers take

@@ -31,6 +31,7 @@ module dst_mbist (
     localparam [2:0] ENABLE_OUT = 3'd4;
     localparam [2:0] HOLD_OUT   = 3'd5;
     localparam [2:0] DRAIN      = 3'd6;
+    localparam [2:0] SETTLE     = 3'd7;
 
     localparam [2:0] LAST_ELEMENT = 3'd5;
 
@@ -165,6 +166,10 @@ module dst_mbist (
                     bist_port <= 1'b0;
                 end
 
+                DRAIN: begin
+                    state <= SETTLE;
+                end
+
                 default: begin
                     state <= IDLE;
                 end
@@ -189,7 +194,9 @@ module dst_mbist (
             bist_addr <= (state == MARCH) ? next_addr : 10'd0;
     end
 
-    // status, the drain cycle lets the last compare reach fail_map
+    // status: the drain cycle lets the last compare reach fail and fail_map, and done is set
+    // one cycle later, so that every status bit is stable a whole clk cycle before done rises
+    // and a capture on tck that shows done also shows the final fail and fail map
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
@@ -215,7 +222,7 @@ module dst_mbist (
             fail_map <= fail_map | bist_mismatch;
             fail <= fail | (|bist_mismatch);
             cycles <= cycles + 16'd1;
-            if (state == DRAIN) begin
+            if (state == SETTLE) begin
                 active <= 1'b0;
                 done <= 1'b1;
             end

@@ -137,7 +137,7 @@ scheme = "synchroniser"
 from = ["u_core.u_ring_if.ring_req", "u_core.u_regs.access_ack", "u_core.u_tap.mbist_start_toggle",
         "u_core.u_mbist.active", "u_core.u_mbist.done", "u_core.u_mbist.fail", "u_core.u_mbist.fail_map",
         "u_core.u_mbist.start_refused"]
-reason = "four-phase register request and acknowledge, the bist start toggle and the bist status, each level held until the other side has taken it"
+reason = "four-phase register request and acknowledge, the bist start toggle and the bist status, each level held until the other side has taken it; bist done is set one clk cycle after the last change of fail and the fail map, so with the 5 ns bound every status bit reaches its synchronizer before done does"
 
 [[crossing]]
 scheme = "qualified"

@@ -76,6 +76,8 @@ module mbist_tb;
     reg          stuck_fifo;
     reg          last_done;
     reg  [10:0]  status_at_done;
+    reg  [10:0]  status_before_done;
+    reg  [10:0]  last_status;
     reg          started;
 
     dst_mbist dut (
@@ -304,9 +306,12 @@ module mbist_tb;
                 fifo_b_ops = fifo_b_ops + u_fifo.g_1024x32.u_macro.B_BIST_MEN;
             end
         end
-        if (done === 1'b1 && last_done === 1'b0)
+        if (done === 1'b1 && last_done === 1'b0) begin
             status_at_done = {fail, fail_map};
+            status_before_done = last_status;
+        end
         last_done <= done;
+        last_status <= {fail, fail_map};
         last_bist_en <= bist_en;
         last_men <= men_now;
         last_bist_men <= bist_men_now;
@@ -346,6 +351,10 @@ module mbist_tb;
                 errors = errors + 1;
             end
             @(negedge clk);
+            if (status_before_done !== status_at_done) begin
+                $display("ERROR fail status moved as done rose: %h then %h", status_before_done, status_at_done);
+                errors = errors + 1;
+            end
             if (status_at_done !== {fail, fail_map}) begin
                 $display("ERROR fail status moved after done: %h then %h", status_at_done, {fail, fail_map});
                 errors = errors + 1;
@@ -453,6 +462,9 @@ module mbist_tb;
         stuck_ring3 = 1'b0;
         stuck_fifo = 1'b0;
         last_done = 1'b0;
+        last_status = 11'd0;
+        status_at_done = 11'd0;
+        status_before_done = 11'd0;
         started = 1'b0;
         last_bist_en = 1'b0;
         last_men = 5'd0;
@@ -539,7 +551,7 @@ module mbist_tb;
         functional_idle;
         check({19'd0, start_refused, fail, done, fail_map}, 32'h400, "clean run status");
         $display("mbist cycles %0d", cycles);
-        check(cycles, 20486, "cycles from start to done");
+        check(cycles, 20487, "cycles from start to done");
         check(ring0_ops, 10240, "ring0 operations");
         check(acf_ops, 2560, "acf operations");
         check(table_a_ops, 5120, "table port A operations");
@@ -588,6 +600,7 @@ module mbist_tb;
             end
         join
         check({19'd0, start_refused, fail, done, fail_map}, 32'he00, "fault on the last read");
+        check({21'd0, status_before_done}, 32'h600, "last read fail status before done");
 
         // a start during a run is refused and the run goes on
         fork
