@@ -15,7 +15,11 @@ proc dst_loading_registers {nets} {
             if {[string match sg13g2_*df* $master]} {
                 lappend found [$sink getName]
             } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
-                lappend nets [[$sink findITerm X] getNet]
+                # the tree builder's dummy loads drive no net
+                set output [[$sink findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
             }
         }
     }
