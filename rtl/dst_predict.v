@@ -32,6 +32,8 @@ module dst_predict #(
 );
 
     localparam WORDS = (MAX_ORDER + 1) / 2;
+    // wide enough to count to WORDS, 64 at MAX_ORDER 127 and 128
+    localparam WORD_BITS = $clog2(WORDS + 1);
     localparam TAPS = 2 * WORDS;
     localparam BANK_BITS = 9 * TAPS;
     localparam GROUPS1 = (MAX_ORDER + 3) / 4;
@@ -67,8 +69,8 @@ module dst_predict #(
     endfunction
 
     // bank load
-    reg  [5:0]  load_issue;
-    reg  [5:0]  words_used;
+    reg  [WORD_BITS-1:0] load_issue;
+    reg  [WORD_BITS-1:0] words_used;
     reg         load_slot1;
     reg         load_slot2;
     reg         load_slot3;
@@ -86,8 +88,8 @@ module dst_predict #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            load_issue <= 6'd0;
-            words_used <= 6'd0;
+            load_issue <= {WORD_BITS{1'b0}};
+            words_used <= {WORD_BITS{1'b0}};
             load_slot1 <= 1'b0;
             load_slot2 <= 1'b0;
             load_slot3 <= 1'b0;
@@ -96,10 +98,10 @@ module dst_predict #(
             load_slot2 <= load_slot1;
             load_slot3 <= load_slot2;
             if (load_start) begin
-                load_issue <= 6'd0;
+                load_issue <= {WORD_BITS{1'b0}};
                 words_used <= order_in[7:1] + {6'd0, order_in[0]};
             end else if (load_issuing) begin
-                load_issue <= load_issue + 6'd1;
+                load_issue <= load_issue + 1'b1;
             end
         end
     end
@@ -913,7 +915,7 @@ module dst_predict #(
         if (!rst_n)
             tab_addr <= 9'd0;
         else if (load_issuing)
-            tab_addr <= region(unit_channel) + {3'd0, load_issue};
+            tab_addr <= region(unit_channel) + {{(9 - WORD_BITS){1'b0}}, load_issue};
         else if (table_write)
             tab_addr <= region(unit_channel) + 9'd64 + {5'd0, table_index[5:2]};
         else

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 import os
 import random
+import subprocess
 import sys
 
 import unit_common as u
 
 KIT = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+STEPS = ("load", "pass 1", "pass 2")
 
 
 def sources():
@@ -28,7 +30,7 @@ def table_words(p):
     return [sum(entries[4 * w + b] << (8 * b) for b in range(4)) for w in range(16)]
 
 
-def run(name, case, frame, max_order, base, drain, write, seed):
+def run(name, case, frame, max_order, base, drain, write, seed, reach=False, passes=2):
     path = u.work_dir("predict")
     rng = random.Random(seed)
     channels = u.case_frame(case, frame)
@@ -48,15 +50,26 @@ def run(name, case, frame, max_order, base, drain, write, seed):
         with open(files[key], "w") as f:
             f.write("".join("%0*x\n" % (digits, v) for v in rows))
     files["out"] = "%s/%s.out" % (path, name)
-    plusargs = dict(files, base=base, drain=drain, write=write, seed=seed)
+    if os.path.exists(files["out"]):
+        os.remove(files["out"])
+    plusargs = dict(files, base=base, drain=drain, write=write, seed=seed, passes=passes)
     binary_name = "predict%d" % max_order
-    u.simulate(binary_name, sources(), plusargs, "dst_predict_tb",
-               ["-Pdst_predict_tb.MAX_ORDER=%d" % max_order])
+    try:
+        u.simulate(binary_name, sources(), plusargs, "dst_predict_tb",
+                   ["-Pdst_predict_tb.MAX_ORDER=%d" % max_order])
+    except (RuntimeError, subprocess.CalledProcessError) as error:
+        print("FAIL %s: simulation did not run (%s)" % (name, error))
+        return 1
+    if not os.path.exists(files["out"]):
+        print("FAIL %s: no output from the bench" % name)
+        return 1
     lengths = {}
     got_table = {}
     got_symbols = [[], []]
     lasts = [[], []]
     fifo_max = None
+    waits = [[], [], []]
+    timeout = None
     for line in open(files["out"]):
         f = line.split()
         if f[0] == "len":
@@ -69,7 +82,20 @@ def run(name, case, frame, max_order, base, drain, write, seed):
                 lasts[int(f[1])].append(len(got_symbols[int(f[1])]) - 1)
         elif f[0] == "fifo_max":
             fifo_max = int(f[1])
+        elif f[0] == "cycles":
+            waits[int(f[1])].append(int(f[3]))
+        elif f[0] == "timeout":
+            timeout = "%s of %s %s did not finish within %s cycles" % (
+                STEPS[int(f[1])], "run" if f[1] == "2" else "channel", f[2], f[3])
+    if timeout:
+        print("FAIL %s: %s" % (name, timeout))
+        return 1
     failures = []
+    if [len(w) for w in waits] != [6, 6, passes]:
+        failures.append("bench stopped after %s load, pass 1 and pass 2 steps" % [len(w) for w in waits])
+    orders = [a["order"] for a in analysed]
+    if reach and max_order not in orders:
+        failures.append("no channel reaches order %d, orders %s" % (max_order, orders))
     for ch in range(6):
         p = analysed[ch]["table"]
         if lengths.get(ch) != len(p):
@@ -82,7 +108,7 @@ def run(name, case, frame, max_order, base, drain, write, seed):
         coefs = [got_table.get(80 * ch + w) for w in range(64)]
         if coefs != coefficient_words(analysed[ch]["filter"]):
             failures.append("channel %d coefficient words changed" % ch)
-    for p in range(2):
+    for p in range(passes):
         if got_symbols[p] != symbols:
             where = next((i for i in range(min(len(got_symbols[p]), len(symbols)))
                           if got_symbols[p][i] != symbols[i]), None)
@@ -95,17 +121,27 @@ def run(name, case, frame, max_order, base, drain, write, seed):
     for text in failures:
         print("FAIL %s: %s" % (name, text))
     if not failures:
-        print("ok   %s: orders %s, table lengths %s, %d symbols twice, sink peak %d"
-              % (name, [a["order"] for a in analysed], [lengths[c] for c in range(6)],
-                 len(symbols), fifo_max))
+        print("ok   %s: orders %s, table lengths %s, pass 2 runs %d of %d symbols, sink peak %d, "
+              "longest load, pass 1 and pass 2 %s cycles"
+              % (name, orders, [lengths[c] for c in range(6)], passes, len(symbols), fifo_max,
+                 [max(w) if w else None for w in waits]))
     return len(failures)
 
 
 def main():
-    orders = [int(a) for a in sys.argv[1:]] or [100]
+    # --pass1 stops after the bank loads, pass 1 and the tables of the six channels
+    arguments = sys.argv[1:]
+    passes = 0 if "--pass1" in arguments else 2
+    orders = [int(a) for a in arguments if a != "--pass1"] or [100]
     failures = 0
     for max_order in orders:
-        failures += run("workload_%d" % max_order, "workload", 0, max_order, 900, 100, 0, 1)
+        # the widest banks need a channel at the full order
+        if max_order == 127:
+            failures += run("mixed_127", "mixed", 0, max_order, 1000, 97, 2, 4, reach=True, passes=passes)
+        elif max_order == 128:
+            failures += run("noise_128", "noise", 0, max_order, 0, 97, 2, 5, reach=True, passes=passes)
+        else:
+            failures += run("workload_%d" % max_order, "workload", 0, max_order, 900, 100, 0, 1)
         if max_order == 100:
             failures += run("mixed_stall", "mixed", 0, max_order, 1000, 60, 5, 2)
             failures += run("noise", "noise", 0, max_order, 0, 97, 2, 3)

@@ -2,6 +2,9 @@
 module dst_predict_tb;
 
     parameter MAX_ORDER = 100;
+    parameter LOAD_LIMIT = 1000;
+    parameter PASS1_LIMIT = 100000;
+    parameter PASS2_LIMIT = 1000000;
 
     reg          clk;
     reg          rst_n;
@@ -78,6 +81,7 @@ module dst_predict_tb;
     integer      drain_percent;
     integer      write_percent;
     integer      seed;
+    integer      passes;
     integer      out_file;
     integer      k;
     integer      ch;
@@ -123,9 +127,14 @@ module dst_predict_tb;
             $fwrite(out_file, "sym %0d %0d %0d %0d\n", pass, sym_e, sym_p, sym_last);
     end
 
+    // bounded wait for done
     task pulse_and_wait;
         input integer which;
+        integer limit;
+        integer cycles;
         begin
+            limit = which == 0 ? LOAD_LIMIT : which == 1 ? PASS1_LIMIT : PASS2_LIMIT;
+            cycles = 0;
             @(posedge clk);
             load_start <= which == 0;
             pass1_start <= which == 1;
@@ -135,8 +144,17 @@ module dst_predict_tb;
             pass1_start <= 1'b0;
             pass2_start <= 1'b0;
             @(posedge clk);
-            while (!done)
+            while (!done && cycles < limit) begin
                 @(posedge clk);
+                cycles = cycles + 1;
+            end
+            if (!done) begin
+                $fwrite(out_file, "timeout %0d %0d %0d\n", which, which == 2 ? pass : ch, limit);
+                $fclose(out_file);
+                $display("FAIL step %0d did not finish within %0d cycles", which, limit);
+                $finish;
+            end
+            $fwrite(out_file, "cycles %0d %0d %0d\n", which, which == 2 ? pass : ch, cycles);
         end
     endtask
 
@@ -171,6 +189,8 @@ module dst_predict_tb;
             write_percent = 0;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("passes=%d", passes))
+            passes = 2;
         $readmemh(ring_path, ring);
         $readmemh(table_path, table_ram);
         $readmemh(order_path, orders);
@@ -187,7 +207,7 @@ module dst_predict_tb;
         end
         for (k = 0; k < 512; k = k + 1)
             $fwrite(out_file, "tab %0d %08x\n", k, table_ram[k]);
-        for (pass = 0; pass < 2; pass = pass + 1)
+        for (pass = 0; pass < passes; pass = pass + 1)
             pulse_and_wait(2);
         $fwrite(out_file, "fifo_max %0d\n", fifo_max);
         $fclose(out_file);

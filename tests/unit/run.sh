@@ -50,6 +50,22 @@ run() {
     fi
 }
 
+# benches driven by a python check against the model
+check() {
+    local name=$1
+    local banner=$2
+    shift 2
+    if [ -n "$only" ] && [ "$only" != "$name" ]; then
+        return 0
+    fi
+    ran=$((ran + 1))
+    UNIT_WORK=$out python3 "$@" | tee "$out/$name.log"
+    if ! grep -q "^$banner PASS" "$out/$name.log"; then
+        echo "FAIL $name"
+        return 1
+    fi
+}
+
 status=0
 
 # the revision bits are kit tie cells
@@ -68,6 +84,11 @@ run mbist MBIST "$here/mbist_tb.v" "$rtl/dst_mbist.v" "$rtl/dst_clock_gate.v" "$
     "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" || status=1
+
+# the widest filter banks, each with a channel at the full order, through the bank loads,
+# pass 1 and the tables; a whole frame at one order takes 40 minutes in this simulator
+check predict_128 dst_predict: "$here/dst_predict_check.py" --pass1 128 || status=1
+check predict_127 dst_predict: "$here/dst_predict_check.py" --pass1 127 || status=1
 
 if [ "$ran" -eq 0 ]; then
     echo "FAIL no bench named '$only'"
