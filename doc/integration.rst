@@ -398,8 +398,8 @@ boundary scan, because the tester contacts every pad.
    * - IDCODE
      - 0b0001
      - 32
-     - 0x2D570001 on release 1.2 (revision 2) and 0x3D570001 from release 1.3
-       (revision 3), selected in Test-Logic-Reset
+     - 0x2D570001 on release 1.2 (revision 2), 0x3D570001 on release 1.3 (revision 3)
+       and 0x4D570001 from release 1.4 (revision 4), selected in Test-Logic-Reset
    * - BYPASS
      - 0b1111 and every unused code
      - 1

@@ -348,8 +348,8 @@ not listed read 0.
    * - 0x00
      - ID
      - RO
-     - 0x0D570102
-     - chip identification; [7:0] is the revision, 0x02 for revision 3
+     - 0x0D570103
+     - chip identification; [7:0] is the revision, 0x03 for revision 4
    * - 0x01
      - CONTROL
      - RW
@@ -491,7 +491,7 @@ pad 15 ns after the falling edge.
    * - IDCODE
      - 0b0001
      - 32
-     - 0x3D570001: version 3, part number 0xD570, manufacturer field 0. Selected in
+     - 0x4D570001: version 4, part number 0xD570, manufacturer field 0. Selected in
        Test-Logic-Reset.
    * - BYPASS
      - 0b1111 and every unused code

@@ -146,10 +146,10 @@ copies.
 Revision bits
 =============
 
-The TAP's IDCODE reads 0x3D570001 and the register file's ID register 0x0D570102, as
+The TAP's IDCODE reads 0x4D570001 and the register file's ID register 0x0D570103, as
 given in the document "Interface", sections Test access port and Registers. Twelve of
 their bits can be changed in a metal-only revision: the IDCODE version field (bits 31:28,
-now 3) and the low byte of ID (bits 7:0, now 0x02). These twelve bits are the only
+now 4) and the low byte of ID (bits 7:0, now 0x03). These twelve bits are the only
 metal-programmable bits of the chip; every other bit of IDCODE and ID is fixed in the
 logic.
 
@@ -190,8 +190,15 @@ and each pair is placed beside the logic it drives.
      - 0x0D570102
      - new base layers with the function of 1.2; its scan chains are stitched again, so
        their order differs from that of 1.2
+   * - 1.4
+     - 4
+     - 0x4D570001
+     - 0x0D570103
+     - new base layers: the filter's bank load at ``MAX_ORDER`` 127 and 128, the MBIST
+       start at the falling edge of ``tck`` in Update-DR and MBIST done after the last
+       fail update; the start toggle leaves the scan chains, which are stitched again
 
-.. list-table:: Revision bits of revision 3
+.. list-table:: Revision bits of revision 4
    :header-rows: 1
    :widths: 16 42 12 30
 
@@ -201,18 +208,18 @@ and each pair is placed beside the logic it drives.
      - Connected cell
    * - IDCODE[29:28]
      - ``u_core.u_tap.u_rev_version_28`` and ``u_rev_version_29``
+     - 0
+     - ``u_tielo``
+   * - IDCODE[30]
+     - ``u_core.u_tap.u_rev_version_30``
      - 1
      - ``u_tiehi``
-   * - IDCODE[31:30]
-     - ``u_core.u_tap.u_rev_version_30`` and ``u_rev_version_31``
+   * - IDCODE[31]
+     - ``u_core.u_tap.u_rev_version_31``
      - 0
      - ``u_tielo``
-   * - ID[0]
-     - ``u_core.u_regs.u_rev_id_0``
-     - 0
-     - ``u_tielo``
-   * - ID[1]
-     - ``u_core.u_regs.u_rev_id_1``
+   * - ID[1:0]
+     - ``u_core.u_regs.u_rev_id_0`` and ``u_rev_id_1``
      - 1
      - ``u_tiehi``
    * - ID[7:2]
@@ -224,8 +231,9 @@ A bit is changed by moving its net from the output of one cell of the pair to th
 the other. The reconnection is made in Metal1, and in the vias and metal above it where the
 route has to move. No base layer changes, because both cells are already in place.
 Revision 2 moved IDCODE bit 28 to its ``u_tielo``, bit 29 to its ``u_tiehi`` and ID bit 0
-to its ``u_tiehi``. Revision 3 is a new layout, not a metal-only change, and its RTL sets
-IDCODE bit 28 and ID bit 1 to 1 and ID bit 0 to 0.
+to its ``u_tiehi``. Revisions 3 and 4 are new layouts, not metal-only changes. The RTL of
+revision 3 set IDCODE bit 28 and ID bit 1 to 1 and ID bit 0 to 0, and that of revision 4
+sets IDCODE bit 30 and ID bit 0 to 1 and IDCODE bits 28 and 29 to 0.
 
 
 Frame schedule

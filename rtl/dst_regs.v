@@ -23,7 +23,7 @@ module dst_regs (
     input  wire [41:0] table_lens
 );
 
-    localparam [31:0] ID_VALUE = 32'h0D57_0102;
+    localparam [31:0] ID_VALUE = 32'h0D57_0103;
 
     // revision byte, metal-programmable
     wire [7:0] revision;

@@ -36,7 +36,7 @@ module dst_tap (
     localparam [3:0] MBIST_CTRL   = 4'b1000;
     localparam [3:0] MBIST_STATUS = 4'b1001;
 
-    localparam [31:0] IDCODE_VALUE = 32'h3d57_0001;
+    localparam [31:0] IDCODE_VALUE = 32'h4d57_0001;
 
     // version field, metal-programmable
     wire [3:0] version;

@@ -2,7 +2,7 @@
 
 module regs_tb;
 
-    localparam [31:0] ID_VALUE = 32'h0d57_0102;
+    localparam [31:0] ID_VALUE = 32'h0d57_0103;
     localparam [6:0]  REG_ID = 7'h00;
     localparam [6:0]  REG_CONTROL = 7'h01;
     localparam [6:0]  REG_STATUS = 7'h02;

@@ -2,7 +2,7 @@
 
 module tap_tb;
 
-    localparam [31:0] IDCODE_VALUE = 32'h3d57_0001;
+    localparam [31:0] IDCODE_VALUE = 32'h4d57_0001;
 
     reg        tck;
     reg        trst_n;
