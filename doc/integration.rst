@@ -714,6 +714,17 @@ the unit testbenches, the kit master comparison, the views read back, the clock-
 timing, the idle-hold proofs, the proof of the one survivor that can be proved, and the
 continuous-operation power.
 
+Release 1.4 is a new base built from the RTL by the full flow, with the outline, bond-out
+and clock gates of release 1.3 and revision 4 (IDCODE 0x4D570001, ID 0x0D570103). The
+MBIST start is requested at the falling edge of ``tck`` in Update-DR and done is set one
+``clk`` cycle after the final fail and fail map (section MBIST); no port or port budget
+changes. The start toggle is a falling-edge flop and in no chain, so the eight chains are
+stitched again and the chain map of the 1.4 views must be used with its IDCODE. The
+``tdo`` and ``tdo_en`` registers are at most 0.33 ns after the mean arrival of ``tck``
+at the slow corner. Release 1.4 is signed off by the clean pass of its record, with its
+own checks those of release 1.3. ``signoff run --release`` was not run on it (README,
+section Closed and open).
+
 These parts are not checked:
 
 * No ATPG patterns and no fault coverage are produced, and ``capture`` is timed but no

@@ -312,3 +312,13 @@ removes.
      - 0
      - 58,133 (outline count)
      - 1.566
+   * - :doc:`release_1_4`
+     - 441c529's flow inputs, clean clone; sign-off and own checks at 4efeca1 on that build
+     - full flow, views, sign-off (SIGNOFF PASS), every own check passing
+     - +0.533 (extracted, all modes, kit Liberty)
+     - 0.00
+     - +0.036
+     - 0
+     - 0
+     - 58,125 (outline count)
+     - 1.574

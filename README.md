@@ -56,9 +56,24 @@ off first, with the scan outputs and the TAP's `tdo_en` up to 0.66 ns from their
 mean. The third (ac88954) moved those registers too and failed sign-off on one hold delay
 cell over its capacitance limit, which the ECO stage of 0b59a27 buffers.
 
-![layout](runs/release_1_3_fourth.png)
+Release 1.4 is a new base that mends three RTL faults, with revision 4 in the tie pairs
+(IDCODE 0x4D570001, ID 0x0D570103) and the function, outline, bond-out and clock gates of
+release 1.3 otherwise: the filter's bank load at `MAX_ORDER` 127 and 128 (the chip is
+built at 80, where the mend changes no logic), the MBIST start at the falling edge of
+`tck` in Update-DR, and MBIST done one `clk` cycle after the last update of fail and the
+fail map. Release 1.4 is signed off. `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of 4efeca1 ended SIGNOFF PASS, and every one of the project's own checks passed
+(runs/release_1_4.rst). The flow stages of that build were made by a `make signoff` of an
+earlier commit with the same flow inputs, stopped as its sign-off step began; the run at
+4efeca1 found every stage's hash equal and ran the views' kit master comparison, sign-off
+and the own checks. Every scan, TAP and output-port register is within 0.33 ns of its
+clock's mean arrival at the slow corner, setup slack is +0.533 ns and hold slack +0.036
+ns, and processing-window power is 38.96 mW. `signoff run --release` was not run on this
+build.
 
-The picture is the final layout of release 1.3, fourth pass (runs/release_1_3.rst): macros in green,
+![layout](runs/release_1_4.png)
+
+The picture is the final layout of release 1.4 (runs/release_1_4.rst): macros in green,
 scan flops in orange, other cells in black, spare cells in magenta, decap in cyan, the
 keep-out in red.
 
@@ -70,6 +85,7 @@ keep-out in red.
 | 1.1 | 7dff023 (build of cbd10fc) | SIGNOFF PASS | "Release 1.1", runs/release_1_1.rst | `git checkout 7dff023`, then `make signoff` |
 | 1.2 | 81a9a01 (build of 5e9a476) | SIGNOFF PASS | "Release 1.2", runs/release_1_2.rst | `git checkout 81a9a01`, then `make signoff`, on a full clone: it builds the base from commit 7dff023, checks its fingerprint and applies the patch |
 | 1.3 | 9a824dc (build of 0b59a27) | SIGNOFF PASS; the release run fails its mutant bar (25 of 30 by the chip testbench alone) | "Release 1.3", runs/release_1_3.rst, section Fourth pass | `git checkout 9a824dc`, then `make signoff` builds the base from the RTL |
+| 1.4 | 45ad157 (build of 4efeca1) | SIGNOFF PASS | "Release 1.4", runs/release_1_4.rst | `git checkout 45ad157`, then `make signoff` builds the base from the RTL |
 
 The closure pass built 2aa7b25, and release 1.0 is that build judged again at c9fa8ba.
 The commits in between change no input of a flow stage. `git diff 2aa7b25 c9fa8ba --stat`
@@ -103,49 +119,53 @@ by their hashes, and wrote clock-tree and ECO databases identical to the release
 (SHA-256), so a checkout of that commit builds the layout of release 1.3
 (runs/release_1_3.rst, section Fourth pass).
 
+Release 1.4 is the build of 4efeca1. 45ad157 adds only runs/signoff.csv from that build
+(`git diff 4efeca1 45ad157 --stat`), and the commits after it change only the README, the
+run records and the integration notes. The metal change that made release 1.2 from the 1.1 base
+(revision.mk, the patch and metal routing scripts and the 1.1 fingerprint) is kept in
+eco/release_1_2; no make target or CI step reads it, and it runs at 81a9a01. The
+fingerprint of the 1.3 files, flow/fingerprint_1_3.txt, belongs to release 1.3 (9a824dc)
+and is read by no stage of the 1.4 build.
+
 ## Targets and results
 
-The release 1.0 column comes from the closure pass, `make signoff NUM_CORES=8` on a clean
-checkout of 2aa7b25, which the release run on the same build repeated. The release 1.1
-column comes from the third clean pass of the release 1.1 base, `make signoff` on a clean
-checkout of cbd10fc (runs/release_1_1.rst). The release 1.2 column comes from the clean
-pass of release 1.2, `make signoff NUM_CORES=8` on a clean checkout of 5e9a476, timed with
-the kit's own Liberty (runs/release_1_2.rst). "signoff" means `signoff run
-signoff/dst_chip.toml`; the other checks are the project's own. The release 1.3 column
-comes from the fourth clean pass, `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` on a
-clean checkout of 0b59a27 with an empty build folder, whose sign-off step and own checks
-ran a second time on the same build (runs/release_1_3.rst, section Fourth pass), timed
-with the kit's own Liberty; the earlier passes' figures stay in that record.
+"signoff" means `signoff run signoff/dst_chip.toml`; the other checks are the project's
+own. The release 1.3 column comes from its fourth clean pass, `make signoff
+SIGNOFF_ARGS=--record NUM_CORES=8` on a clean checkout of 0b59a27 (runs/release_1_3.rst,
+section Fourth pass). The release 1.4 column comes from `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of 4efeca1, on the stages that a `make
+signoff` of the same flow inputs had built (runs/release_1_4.rst). Both are timed with the
+kit's own Liberty. The figures of releases 1.0 to 1.2 are in their run records.
 
-| target | limit | release 1.0 (2aa7b25), signed off | release 1.1 (cbd10fc), signed off | release 1.2 (5e9a476), signed off | release 1.3 (fourth clean pass of 0b59a27), signed off | check |
-|---|---|---|---|---|---|---|
-| core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.662 ns (slow), hold +0.032 ns (fast) | setup +0.664 ns (slow), hold +0.032 ns (fast) | setup +0.533 ns (slow), hold +0.020 ns (fast), kit Liberty | setup +0.678 ns (slow), hold +0.012 ns (fast), kit Liberty | signoff slack |
-| clock pins and port registers | slew at most 150 ps at typical; port registers within 0.5 ns of their clock's mean arrival | passed | passed | passed | passed: 83.53 ps at most (typical); output port registers 0.151 ns, scan port registers 0.086 ns and `tck` port registers 0.327 ns from the mean at the slow corner | signoff clocks |
-| frame processing (`frame_cycles`) | under 1,000,000 cycles | 758,881 | 758,881 | 758,881 | 758,881 | bench, workload |
-| MBIST March C- on ten macros (`mbist_cycles`) | under 50,000 cycles | 20,521, passing on the final netlist | 20,521, passing on the final netlist | 20,521, passing on the final netlist | 20,521, passing on the final netlist | bench, mbist; signoff gatesim |
-| MBIST finds a planted fault and names its macro | one macro of each kind | as specified on the RTL and the final netlist (netlist run by hand from d9173c5) | as specified, the netlist run inside `make signoff` | as specified, the netlist run inside `make signoff` | as specified, the netlist run inside `make signoff` | fault test in signoff bench; check-mbist-faults |
-| bench and coverage | 90% of lines and branches | 98.6% of lines, 96.4% of branches | 98.6%, 96.4% | 98.6%, 96.4% | 98.9% of lines, 96.8% of branches, the mixed run in the chip bench | signoff coverage |
-| mutants | 85% of all, 70% in control | 90% (27 of 30) and 95% (19 of 20) with the fault test; 86.7% and 90% without it, which binds at a release | 90% and 95% with the fault test; 86.7% and 90% without it | 90% and 95% with the fault test | 86.7% (26 of 30) and 90% (18 of 20) with the fault test; 83.3% and 85% by the chip bench alone, under the bar at a release | signoff mutants |
-| final netlist against synthesis and against the RTL | proved | equal, scan compared with `scan_en` low | equal | equal to the new RTL and to its synthesis by the 1.1 script | equal to the gated RTL and to its synthesis | signoff equiv, rtl |
-| core utilization at the floorplan, outline fixed | 54% | 54.07% | 54.05%, outline equal to 1.0 | 54.05%, cells and outline of 1.1 | 53.33%, the outline of 1.1; 53.18% by the outline script | check-final |
-| die area and square die | 10.55 to 10.62 mm2, sides within 0.01 um | 3258.36 x 3258.36 um, 10.617 mm2, difference 0 um | the same | the same | the same | signoff goals |
-| cells | about 52,000 logic cells (sign-off allows up to 96,000) | `logic_cells` 51,911 (109,300 synthesized) | 51,970 (109,244) | 51,924 (109,241) | 47,871 (57,603 synthesized) | signoff size |
-| keep-out 250 x 250 um, nothing below TopMetal1 | clear | clear in the database and in the filled GDS | clear, and covered by the seven no-fill markers | clear, the seven markers of 1.1 | clear, the seven markers | check-final, check-keepout-gds |
-| eight scan chains within one flop | 1 flop | 1,654 to 1,655 flops, shift simulation through every chain | the same, 158 spare flops left out | the same, shift through every chain | 1,652 to 1,653 flops, 158 spare flops left out, shift through every chain | check-scan |
-| scan-data wirelength | under 8% | 6.92% | 6.89% | 6.88% | 6.17% | check-routed |
-| hold buffers | under 8% of cell area | 4.86% | 4.97% | 4.97% | 4.92% after the ECO stage | check-routed |
-| static IR drop per rail at 1.25 times each mode | 2% | VDD 1.071% (functional peak), 1.160% (MBIST), 0.788% (shift); VSS 0.934% at most | VDD 1.025% (functional peak), 1.223% (MBIST), 0.788% (shift); VSS 0.932% at most | VDD 1.025% (functional peak), 1.223% (MBIST), 0.788% (shift); VSS 0.932% at most | VDD 1.321% (functional peak), 1.299% (MBIST), 0.850% (shift); VSS 0.950% at most | check-ir, signoff ir |
-| supply pins on their nets | all | all | all | all | all | signoff grid |
-| signal wires on TopMetal1 and TopMetal2 | 0 um each | 0 um and 0 um | 0 um and 0 um | 0 um and 0 um | 0 um and 0 um | signoff goals |
-| slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items | 37 of 37 items | 37 of 37 items | 37 of 37 items | signoff electrical |
-| parasitics on every loaded net | all | all | all | all | all | signoff parasitics |
-| DRC and LVS | clean | 0 DRC markers (main rules and density), LVS 28 of 28 | 0 DRC markers (main rules and density), LVS 28 of 28 | 0 DRC markers (main rules and density), LVS 28 of 28; kit LVS deck with black-box SRAMs and pads: match | 0 DRC markers (main rules and density), LVS 28 of 28; kit LVS deck with black-box SRAMs and pads: match | signoff drc, lvs |
-| spare groups | about 120, about 1.5% of cell area, every cell within about 150 um | none | 158 groups, 2.15%, farthest cell 141.3 um | 158 groups; ten spares taken by the patch, the rest tied, open and dont_touch | 158 groups, 2.34%, farthest cell 140.9 um, all tied, open and dont_touch | check-spares |
-| revision bits | twelve tie pairs, values of 1.0 | none | twelve pairs side by side, IDCODE 0x1D570001 and ID 0x0D570100 | IDCODE 0x2D570001 and ID 0x0D570101, bits 28, 29 and ID 0 moved within their pairs | IDCODE 0x3D570001 and ID 0x0D570102 | check-revision; signoff bench and gatesim |
-| decap | kept to the final database | none | 15,028 cells, 154,583 um2, 0.561 nF, all kept | 15,028 cells, all kept | 15,680 cells, 161,226 um2, 0.585 nF, all kept | check-decap |
-| bond-out | that of release 1.0 | | 72 pads with the cell, function and bond-pad centre of 1.0 | that of 1.0 | that of 1.0 | check-bondout |
-| coded frames against an independent decoder | bit-exact | ffmpeg PCM identical on every coded frame | unchanged | unchanged | unchanged | make check-model |
-| workload power at the typical corner | none before release 1.3, which must be at least 20% below release 1.2 in continuous operation and not above it in processing | 67.78 mW over the run | 7.5 mW below release 1.0, over the run | 60.88 mW over the run; 69.02 mW processing, 56.60 mW input, 63.56 mW in continuous operation (measured at 81a9a01 on the clean pass's build, runs/power_1_2.rst) | 38.94 mW processing, 20.83 mW input, 30.97 mW in continuous operation (51% below 1.2, limit 50.85 mW); 28.12 mW over the whole run |  signoff power, with `-D power_window=` for the windows |
+| target | limit | release 1.3 (fourth clean pass of 0b59a27), signed off | release 1.4 (clean pass of 4efeca1), signed off | check |
+| --- | --- | --- | --- | --- |
+| core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.678 ns (slow), hold +0.012 ns (fast), kit Liberty | setup +0.533 ns (slow), hold +0.036 ns (fast), kit Liberty | signoff slack |
+| clock pins and port registers | slew at most 150 ps at typical; port registers within 0.5 ns of their clock's mean arrival | passed: 83.53 ps at most (typical); output port registers 0.151 ns, scan port registers 0.086 ns and `tck` port registers 0.327 ns from the mean at the slow corner | passed: 91.63 ps at most (typical); output port registers 0.039 ns, scan port registers 0.112 ns and `tck` port registers 0.321 ns from the mean at the slow corner | signoff clocks |
+| frame processing (`frame_cycles`) | under 1,000,000 cycles | 758,881 | 758,881 | bench, workload |
+| MBIST March C- on ten macros (`mbist_cycles`) | under 50,000 cycles | 20,521, passing on the final netlist | 20,521, passing on the final netlist | bench, mbist; signoff gatesim |
+| MBIST finds a planted fault and names its macro | one macro of each kind | as specified, the netlist run inside `make signoff` | as specified, the netlist run inside `make signoff` | fault test in signoff bench; check-mbist-faults |
+| bench and coverage | 90% of lines and branches | 98.9% of lines, 96.8% of branches, the mixed run in the chip bench | 98.9% of lines, 96.8% of branches | signoff coverage |
+| mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 90% (18 of 20) with the fault test; 83.3% and 85% by the chip bench alone, under the bar at a release | 86.7% (26 of 30) and 90% (18 of 20) with the fault test; 83.3% and 85% by the chip bench alone, under the bar at a release | signoff mutants |
+| final netlist against synthesis and against the RTL | proved | equal to the gated RTL and to its synthesis | equal to the mended RTL and to its synthesis | signoff equiv, rtl |
+| core utilization at the floorplan, outline fixed | 54% | 53.33%, the outline of 1.1; 53.18% by the outline script | 53.34%, the outline of 1.1; 53.20% by the outline script | check-final |
+| die area and square die | 10.55 to 10.62 mm2, sides within 0.01 um | 3258.36 x 3258.36 um, 10.617 mm2, difference 0 um | 3258.36 x 3258.36 um, 10.617 mm2, difference 0 um | signoff goals |
+| cells | about 52,000 logic cells (sign-off allows up to 96,000) | 47,871 (57,603 synthesized) | 47,860 (57,538 synthesized) | signoff size |
+| keep-out 250 x 250 um, nothing below TopMetal1 | clear | clear, the seven markers | clear, the seven markers | check-final, check-keepout-gds |
+| eight scan chains within one flop | 1 flop | 1,652 to 1,653 flops, 158 spare flops left out, shift through every chain | 1,652 to 1,653 flops, 161 spare flops left out, shift through every chain | check-scan |
+| scan-data wirelength | under 8% | 6.17% | 6.14% | check-routed |
+| hold buffers | under 8% of cell area | 4.92% after the ECO stage | 4.79% after the ECO stage | check-routed |
+| static IR drop per rail at 1.25 times each mode | 2% | VDD 1.321% (functional peak), 1.299% (MBIST), 0.850% (shift); VSS 0.950% at most | VDD 1.409% (functional peak), 0.840% (MBIST), 0.961% (shift); VSS 0.944% at most | check-ir, signoff ir |
+| supply pins on their nets | all | all | all | signoff grid |
+| signal wires on TopMetal1 and TopMetal2 | 0 um each | 0 um and 0 um | 0 um and 0 um | signoff goals |
+| slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items | 37 of 37 items | signoff electrical |
+| parasitics on every loaded net | all | all | all | signoff parasitics |
+| DRC and LVS | clean | 0 DRC markers (main rules and density), LVS 28 of 28; kit LVS deck with black-box SRAMs and pads: match | 0 DRC markers (main rules and density), LVS 28 of 28; kit LVS deck with black-box SRAMs and pads: match | signoff drc, lvs |
+| spare groups | about 120, about 1.5% of cell area, every cell within about 150 um | 158 groups, 2.34%, farthest cell 140.9 um, all tied, open and dont_touch | 161 groups, 2.38%, farthest cell 142.2 um, all tied, open and dont_touch | check-spares |
+| revision bits | twelve tie pairs, values of 1.0 | IDCODE 0x3D570001 and ID 0x0D570102 | IDCODE 0x4D570001 and ID 0x0D570103 | check-revision; signoff bench and gatesim |
+| decap | kept to the final database | 15,680 cells, 161,226 um2, 0.585 nF, all kept | 15,639 cells, 157,842 um2, 0.571 nF, all kept | check-decap |
+| bond-out | that of release 1.0 | that of 1.0 | that of 1.0 | check-bondout |
+| coded frames against an independent decoder | bit-exact | ffmpeg PCM identical on every coded frame | ffmpeg PCM identical on every coded frame | make check-model |
+| workload power at the typical corner | none before release 1.3, which must be at least 20% below release 1.2 in continuous operation and not above it in processing | 38.94 mW processing, 20.83 mW input, 30.97 mW in continuous operation (51% below 1.2, limit 50.85 mW); 28.12 mW over the whole run | 38.96 mW processing, 20.65 mW input, 30.90 mW in continuous operation (limit 50.85 mW); whole run not measured | signoff power, with `-D power_window=` for the windows |
 
 ## RTL freeze
 
@@ -154,35 +174,36 @@ wrapper of release 1.1 (`dst_rev_bit`, twelve tie pairs for IDCODE bits 31:28 an
 register's bits 7:0, values unchanged) and the specification change of release 1.2
 (ERROR_COUNT saturates at 0xFFFFFF, revision 2), which is made in the layout by a
 metal-only patch of the 1.1 database. Release 1.3 moves the revision to 3 (IDCODE
-0x3D570001, ID 0x0D570102), for design review finding DR31, in a new layout, and adds
-the clock gates of the specification's table of clock gates, for the power breakdown of
-runs/power_1_2.rst; the function does not change. The outline is that of release 1.0, a die of
-3258.36 x 3258.36 um (10.617 mm2) with the core from (363.84, 362.88) to (2894.40,
-2895.48) um, now fixed rather than sized from the netlist; `scripts/outline.py` writes it
-and fails unless the synthesized netlist without its buffers fills it to 54% within a
-point (54.05% at the floorplan in the release 1.1 pass). The specification gives the
-figures in its section on RTL freeze. An RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit.
+0x3D570001, ID 0x0D570102), for design review finding DR31, in a new layout, and adds the
+clock gates of the specification's table of clock gates, for the power breakdown of
+runs/power_1_2.rst; the function does not change. Release 1.4 mends three faults, each
+with a unit test that failed before the mend: the filter's bank-load counters at
+`MAX_ORDER` 127 and 128 (no change at 80), the MBIST start toggle at the falling edge of
+`tck` in Update-DR, and MBIST done one cycle after the last fail update; it moves the
+revision to 4 (IDCODE 0x4D570001, ID 0x0D570103) in a new layout. The outline is that of
+release 1.0, a die of 3258.36 x 3258.36 um (10.617 mm2) with the core from (363.84,
+362.88) to (2894.40, 2895.48) um, now fixed rather than sized from the netlist;
+`scripts/outline.py` writes it and fails unless the synthesized netlist without its
+buffers fills it to 54% within a point (54.05% at the floorplan in the release 1.1 pass).
+The specification gives the figures in its section on RTL freeze. An RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit.
 
 ## Closed and open
 
-Closed, with the checks that show it:
-- specification (doc/), reference model and its own decoder, checked against ffmpeg's DST decoder;
-- RTL of every unit, frozen as above;
-- the chip testbench: seven runs, the mixed run among them, passing on the RTL and, from
-  random and all-ones starts, on the synthesized and final netlists, with the coverage and
-  mutant bars met outside a release, and a fault test in which MBIST finds a planted fault
-  at one macro of each kind;
-- constraints for the four modes, with timing met in every mode and corner after extraction;
-- the flow from synthesis to a GDS with seal ring and fill, with an ECO stage on the
-  routed database, each stage saving its database and rerunning only when its inputs
-  change; one `make signoff` from a clean checkout of the release 1.0 commit builds and
-  checks it all and gives SIGNOFF PASS;
-- scan: eight chains by placement, lockup latches between domains, the chain and pin
-  map, and the shift simulation through every chain of the final netlist;
-- the hand-off views listed in the integration notes, section Hand-off views, built by `make views`;
-- the project's own checks in `make signoff`, each seen once to fail on a bad input
-  (`make check-cases`).
+Closed, with the checks that show it: - specification (doc/), reference model and its own
+decoder, checked against ffmpeg's DST decoder; - RTL of every unit, frozen as above; - the
+chip testbench: seven runs, the mixed run among them, passing on the RTL and, from random
+and all-ones starts, on the synthesized and final netlists, with the coverage and mutant
+bars met outside a release, and a fault test in which MBIST finds a planted fault at one
+macro of each kind; - constraints for the four modes, with timing met in every mode and
+corner after extraction; - the flow from synthesis to a GDS with seal ring and fill, with
+an ECO stage on the routed database, each stage saving its database and rerunning only
+when its inputs change; one `make signoff` from a clean checkout of the release 1.0 commit
+builds and checks it all and gives SIGNOFF PASS; - scan: eight chains by placement, lockup
+latches between domains, the chain and pin map, and the shift simulation through every
+chain of the final netlist; - the hand-off views listed in the integration notes, section
+Hand-off views, built by `make views`; - the project's own checks in `make signoff`, each
+seen once to fail on a bad input (`make check-cases`).
 
 Closed for release 1.1 (runs/release_1_1.rst): the spare groups, the revision tie pairs,
 the decap, the no-fill markers, the supply pad names and the bond-out of 1.0, each with
@@ -237,12 +258,12 @@ corners; the continuous-operation power script with its bad inputs; and the seco
 check passing (the floorplan check after 9e18ce5, routing, spares, decap, revision,
 keep-out, IR in three modes, scan shift, reset, MBIST fault, bond-out, unit, views, gate
 enable timing, idle-hold proofs, survivor proof and continuous power). On that build `make
-check-cases` saw every own check fail on its bad input, the kit's LVS deck with black-box SRAMs and pads matched the views,
-and `make fingerprint` took the fingerprint of the 1.3 files (flow/fingerprint_1_3.txt, not
-compared). Continuous-operation power fell from 63.56 to 30.94 mW and processing-window
-power from 69.02 to 38.90 mW, with the kit's Liberty at the typical corner on the same
-workload. The first clean pass (0e63f8a) failed sign-off's clock check on two items; its
-record stays in the same file.
+check-cases` saw every own check fail on its bad input, the kit's LVS deck with black-box
+SRAMs and pads matched the views, and `make fingerprint` took the fingerprint of the 1.3
+files (flow/fingerprint_1_3.txt, not compared). Continuous-operation power fell from 63.56
+to 30.94 mW and processing-window power from 69.02 to 38.90 mW, with the kit's Liberty at
+the typical corner on the same workload. The first clean pass (0e63f8a) failed sign-off's
+clock check on two items; its record stays in the same file.
 
 Closed in the fourth pass of release 1.3 (runs/release_1_3.rst, sections Third pass and
 Fourth pass): the clock-tree stage's query of port registers follows an output pad's data
@@ -269,8 +290,36 @@ Open for release 1.3:
   on its own;
 - the fingerprint of the 1.3 files is taken by `make fingerprint`, not compared.
 
-Open: signoff/pending is empty; the release runs of 1.0, 1.1 and 1.2 passed, and that of 1.3 fails its mutant bar. These were
-not run or are not judged:
+Closed for release 1.4 (runs/release_1_4.rst): the filter's bank-load counters sized by
+`$clog2(WORDS + 1)`, with the filter's unit testbench bounded and run at `MAX_ORDER` 128
+and 127 through the bank loads, pass 1 and the tables in `make check-unit`; the MBIST
+start toggle on the falling edge of `tck` in Update-DR, kept out of the scan chains, with
+the TAP and MBIST unit testbenches stopping `tck` low in Update-DR; MBIST done one `clk`
+cycle after the last update of fail and the fail map, with the MBIST unit testbench
+checking the status in the cycle before done; each of these tests failed on the RTL before
+its mend. Also revision 4, the clock-tree stage's register search past the tree builder's
+dummy loads, the chip testbench's enable race allowing for the `clk` phase of its trials,
+and the clean `make signoff` of 4efeca1 to SIGNOFF PASS with every own check passing. On
+that build the kit's LVS deck with black-box SRAMs and pads matched the views. The interface and
+the specification state ten behaviours exactly where they were loose or wrong (the plain
+frame's schedule, a ring command during a response, the ring response's timing, deadline
+errors and `out_error`, the ORDER and cycle registers, the byte after `out_ready` falls,
+and the first port change after a reset); the design did not change for them.
+
+Open for release 1.4:
+- `signoff run --release` was not run on this build. `make signoff`'s mutant check gives
+  83.3% (25 of 30) by the chip testbench alone, with the survivors of release 1.3, which
+  is under the release bar of 85% on which release 1.3's release run failed;
+- `make check-cases`, `make fingerprint`, the whole-run power and the stage timing script
+  were not run on this build; the own checks are those of release 1.3 and the filter's
+  unit test, which was seen to fail on the RTL before its mend;
+- the filter's unit test in `make check-unit` stops after the tables at `MAX_ORDER` 127 and
+  128; whole frames at both orders, with both pass 2 runs, passed once by hand (47 and 29
+  minutes in Icarus), as did the solver's unit bench at both orders and the correlator's
+  with its lag count set to 127 and 128, none of them in a make target.
+
+Open: signoff/pending is empty; the release runs of 1.0, 1.1 and 1.2 passed, that of 1.3
+fails its mutant bar, and that of 1.4 was not run. These were not run or are not judged:
 - the kit's extra DRC rules, which sign-off leaves out of a design of over 10,000 cells,
   as at a release (one part of them ran over an hour on this die);
 - the fault test counts for the mutant bar only outside a release, because sign-off
@@ -295,8 +344,14 @@ Known weaknesses, found by analysis and not by a failing check:
   neither warning appears in the clock-tree stage of release 1.3 or with the stage timing
   script on its final database, where the last port register is found at the eighth cell;
 - the falling-edge `tdo` and `tdo_en` registers stay about 0.19 ns late at the clock tree
-  and 0.33 ns at sign-off (slow corner) in the third and fourth passes, set by the `tck`
-  pad's slow falling edge;
+  and 0.33 ns at sign-off (slow corner) in the third and fourth passes of release 1.3, and
+  0.21 and 0.32 ns in release 1.4, set by the `tck` pad's slow falling edge;
+- the chip testbench's enable race expects an MBIST start accepted one core period plus 3
+  to 9 ns before the last accepted offset, because the trials start at different `clk`
+  phases; a start refused within that core period of the threshold would pass it;
+- the hold repair after the clock tree stopped short on the scan input path to one chain
+  head in release 1.4 (RSZ-0064, -0.80 ns), and the repair at global route mended it; the
+  flow relies on that second repair;
 - hold repair can leave a delay cell at the start of a long wire, which the ECO stage then
   buffers (one in the fourth pass), rather than hold repair avoiding it;
 - releases 1.0 and 1.1 read the same IDCODE (0x1D570001) and ID (0x0D570100), although
@@ -331,8 +386,8 @@ Known weaknesses, found by analysis and not by a failing check:
   check-cases`), and no mutant of sign-off's draw fell in that code;
 - the seven runs of the chip testbench take 71 s of simulation on this machine (workload
   39.4 s, deadline 14.5 s, mixed 11.5 s, resets 2.7 s, mbist 1.4 s, ring 1.1 s, tap 0.1 s)
-  against the budget of 40 s, which the six runs of release 1.3 already exceeded (59 s), so
-  sign-off's netlist simulations and mutants take longer than planned;
+  against the budget of 40 s, and 94 s in the sign-off of release 1.4 beside the own
+  checks, so sign-off's netlist simulations and mutants take longer than planned;
 - mutant 23 is caught only because the second workload frame's data put a coder stall
   within two symbols of the window that shows it, so a change of pipeline depth or
   output buffering can move it out;
@@ -375,7 +430,7 @@ and ffmpeg (Debian package) for the model check.
 | `make kit-lvs` | the kit's KLayout LVS deck on the GDS and SPICE netlist views (one thread, hours on this chip, no result) |
 | `make kit-lvs-blackbox` | the same deck with the SRAMs and pads as black boxes on both sides (about 50 minutes on one thread) |
 | `make early` | `signoff run --early` on the placed database |
-| `make unit`, `make check-unit` | unit testbenches of the TAP, register block, ring interface and MBIST |
+| `make unit`, `make check-unit` | unit testbenches of the TAP, register block, ring interface and MBIST, and the filter's at `MAX_ORDER` 128 and 127 through its bank loads, pass 1 and tables (about 25 minutes) |
 | `make cases` | regenerates tests/cases from the model |
 
 `build/` may be a link to a folder outside the checkout. Each flow stage is redone
