@@ -34,20 +34,30 @@ mkdir -p "$out"
 
 ran=0
 
+# whether --only leaves a bench in, counting those that run
+selected() {
+    if [ -n "$only" ] && [ "$only" != "$1" ]; then
+        return 1
+    fi
+    ran=$((ran + 1))
+}
+
+# a bench passes on its banner's PASS line in its log
+judged() {
+    if ! grep -q "^$2 PASS" "$out/$1.log"; then
+        echo "FAIL $1"
+        return 1
+    fi
+}
+
 run() {
     local name=$1
     local banner=$2
     shift 2
-    if [ -n "$only" ] && [ "$only" != "$name" ]; then
-        return 0
-    fi
-    ran=$((ran + 1))
+    selected "$name" || return 0
     iverilog -g2005 -Wno-timescale -DFUNCTIONAL -I "$here" -o "$out/$name.vvp" "$@"
     vvp -n "$out/$name.vvp" | tee "$out/$name.log"
-    if ! grep -q "^$banner PASS" "$out/$name.log"; then
-        echo "FAIL $name"
-        return 1
-    fi
+    judged "$name" "$banner"
 }
 
 # benches driven by a python check against the model
@@ -55,15 +65,9 @@ check() {
     local name=$1
     local banner=$2
     shift 2
-    if [ -n "$only" ] && [ "$only" != "$name" ]; then
-        return 0
-    fi
-    ran=$((ran + 1))
+    selected "$name" || return 0
     UNIT_WORK=$out python3 "$@" | tee "$out/$name.log"
-    if ! grep -q "^$banner PASS" "$out/$name.log"; then
-        echo "FAIL $name"
-        return 1
-    fi
+    judged "$name" "$banner"
 }
 
 status=0
