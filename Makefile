@@ -46,7 +46,7 @@ ci-flow: check-floorplan early
 # in signoff/pending. The kit master comparison comes first, with the views
 OWN_CHECKS = check-final check-routed check-spares check-decap check-revision check-keepout-gds check-ir check-scan \
     check-reset check-mbist-faults check-bondout check-unit check-views check-power-input check-gate-timing \
-    check-idle-hold check-survivors
+    check-idle-hold check-survivors check-kit-drc
 OWN_CHECK_CORES = 4
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
@@ -95,7 +95,7 @@ IR_MODELS = $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_VERIL
     $(foreach m,$(notdir $(OUTLINE_LEFS:.lef=)),$(SRAM_VERILOG)/$(m).v)
 CELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-.PHONY: check-final check-routed check-spares check-decap check-revision check-keepout-gds check-ir check-scan check-reset \
+.PHONY: check-final check-routed check-spares check-decap check-revision check-keepout-gds check-kit-drc check-ir check-scan check-reset \
     check-mbist-faults check-bondout check-cases check-unit check-kit-masters check-views
 
 check-final: finish
@@ -147,6 +147,12 @@ check-revision: finish
 
 check-keepout-gds: gds
 	cd $(DST_ROOT) && $(PYTHON_EXE) scripts/check_keepout_gds.py $(DST_BUILD)/final.gds --outline $(DST_BUILD)/outline.mk --top dst_chip
+
+# the kit's extra and recommended rules on the fill and TopMetal2 layers of the whole chip,
+# which sign-off leaves out at this size
+check-kit-drc: gds
+	cd $(DST_ROOT) && PYTHON_EXE=$(PYTHON_EXE) $(PYTHON_EXE) scripts/kit_drc.py $(DST_BUILD)/final.gds --out $(CHECKS)/kit_drc \
+	    --threads $(NUM_CORES)
 
 # activity of the functional peak and of the march test from the chip testbench on the rtl
 $(CHECKS)/ir/sim/ir_dump: $(DST_RTL_PATHS) $(DST_ROOT)/tb/dst_chip_tb.sv $(DST_ROOT)/scripts/ir_dump_tb.sv
@@ -223,6 +229,17 @@ check-cases: check-scan $(CHECKS)/ir/activity/done finish $(VIEW)_pins.csv $(VIE
 	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/moved_outline.odb DST_FLOORPLAN_ODB=$(DST_BUILD)/floorplan.odb \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(CHECKS)/cases/moved_outline.log
 	grep -q '^FAIL die area .* differs from the fixed outline' $(CHECKS)/cases/moved_outline.log
+	cd $(DST_ROOT) && DST_ODB=$(DST_BUILD)/place.odb DST_BAD_ODB=$(CHECKS)/cases/ring_gap.odb \
+	    $(OPENROAD) -exit -no_init tests/cases/floorplan_ring_gap.tcl
+	cd $(DST_ROOT) && ! DST_ODB=$(CHECKS)/cases/ring_gap.odb DST_FLOORPLAN_ODB=$(DST_BUILD)/floorplan.odb \
+	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(CHECKS)/cases/ring_gap.log
+	grep -q '^FAIL TopMetal2 spacing beside a wide line under 5 um: {3.00 um at' $(CHECKS)/cases/ring_gap.log
+	cd $(DST_ROOT) && $(PYTHON_EXE) tests/cases/kit_drc_broken.py $(CHECKS)/cases/kit_drc_broken.gds
+	cd $(DST_ROOT) && ! PYTHON_EXE=$(PYTHON_EXE) $(PYTHON_EXE) scripts/kit_drc.py $(CHECKS)/cases/kit_drc_broken.gds \
+	    --out $(CHECKS)/cases/kit_drc --threads 2 > $(CHECKS)/cases/kit_drc.log
+	grep -q '^FAIL GFil.j: ' $(CHECKS)/cases/kit_drc.log
+	grep -q '^FAIL M2Fil.a1: ' $(CHECKS)/cases/kit_drc.log
+	grep -q '^FAIL TM2.bR: ' $(CHECKS)/cases/kit_drc.log
 	cd $(DST_ROOT) && ! $(PYTHON_EXE) scripts/check_keepout_gds.py tests/cases/keepout_metal1.gds --core "0 0 1000 1000" --keepout 250
 	cd $(DST_ROOT) && $(PYTHON_EXE) scripts/check_keepout_gds.py tests/cases/keepout_clear.gds --core "0 0 1000 1000" --keepout 250
 	cd $(DST_ROOT) && ! $(PYTHON_EXE) scripts/check_keepout_gds.py tests/cases/keepout_no_marker.gds --core "0 0 1000 1000" \

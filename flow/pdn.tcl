@@ -13,7 +13,10 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 # six VDD and six VSS pads; the ring is sized for the all-macro bist current, 120 mA at
 # 1.25 times, against 15 mA/um on TopMetal1
 define_pdn_grid -name {core_grid} -voltage_domains {CORE} -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid {core_grid} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {3.0} \
+
+# the kit asks 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+# (TM2.bR), which the ring's two 10 um lines are
+add_pdn_ring -grid {core_grid} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {5.0} \
     -core_offsets {4.5} -connect_to_pads
 add_pdn_stripe -grid {core_grid} -layer {Metal1} -width {0.44} -pitch {7.56} -offset {0} -followpins \
     -extend_to_core_ring

@@ -417,6 +417,61 @@ if {[llength $grid_problems]} {
     pass "supply grid: Metal1 rails, TopMetal1 and TopMetal2 straps, Metal5 over all macros"
 }
 
+# TopMetal2 beside a supply line wider than 5 um over a run of more than 50 um keeps 5 um
+# (the kit's TM2.bR), which the kit's deck does not find between two wide lines
+set topmetal2 {}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                lappend topmetal2 $box
+            }
+        }
+    }
+}
+set wide_lines 0
+set closest {}
+set spacing_problems {}
+foreach line $topmetal2 {
+    if {[um [expr {min([$line getDX], [$line getDY])}]] <= 5.0} {
+        continue
+    }
+    incr wide_lines
+    foreach other $topmetal2 {
+        if {$other eq $line} {
+            continue
+        }
+        set run_x [um [expr {min([$line xMax], [$other xMax]) - max([$line xMin], [$other xMin])}]]
+        set run_y [um [expr {min([$line yMax], [$other yMax]) - max([$line yMin], [$other yMin])}]]
+        if {$run_x > 50.0 && $run_y < 0} {
+            set gap [expr {-$run_y}]
+        } elseif {$run_y > 50.0 && $run_x < 0} {
+            set gap [expr {-$run_x}]
+        } else {
+            continue
+        }
+        if {$closest eq "" || $gap < $closest} {
+            set closest $gap
+        }
+        if {$gap < 5.0} {
+            lappend spacing_problems [format "%.2f um at (%.2f, %.2f)" $gap [um [$line xMin]] [um [$line yMin]]]
+        }
+    }
+}
+if {$wide_lines == 0} {
+    fail "TopMetal2 spacing: no supply line wider than 5 um on TopMetal2"
+} elseif {[llength $spacing_problems]} {
+    fail "TopMetal2 spacing beside a wide line under 5 um: [lrange [lsort -unique $spacing_problems] 0 9]"
+} elseif {$closest eq ""} {
+    pass "TopMetal2 spacing beside $wide_lines wide supply lines: no line runs beside one over 50 um"
+} else {
+    pass [format "TopMetal2 spacing beside %d wide supply lines: %.2f um at the least" $wide_lines $closest]
+}
+
 # scan chains, traced from each scan_in pad through buffers and lockup latches
 set chain_problems {}
 set lengths {}

@@ -31,6 +31,7 @@ FILL_SPACE = 0.42
 FILL_WIDTH_MIN = 1.0
 FILL_WIDTH_MAX = 5.0
 FILL_TRANS_SPACE = 1.0
+NECK_PASSES = 3
 GRID = 0.005
 
 # gds layer, fill box (w, h), gap between fill boxes, clearance to drawn shapes of the
@@ -84,15 +85,19 @@ def shapes(layout, cell, number, datatype=0, skip=()):
     return region
 
 
-def fill(layout, top, region, name, number, width, height, gap):
-    """Boxes of width x height on a pitch of the box plus the gap, wherever they fit whole."""
+def fill(layout, top, region, name, boxes, gap):
+    """Concentric boxes, one per layer, on a pitch of the largest box plus the gap, wherever
+    the largest fits whole. boxes holds (gds layer, width, height), largest first."""
     cell = layout.create_cell(f"dst_fill_{name}")
     dbu = layout.dbu
     margin = round(gap / 2 / dbu)
-    box = db.Box(0, 0, round(width / dbu), round(height / dbu))
-    cell.shapes(layout.layer(number, FILLER)).insert(box)
-    top.fill_region(region, cell.cell_index(), box.enlarged(margin, margin), None)
-    return shapes(layout, top, number, FILLER).area() * layout.dbu * layout.dbu
+    _, outer_width, outer_height = boxes[0]
+    outer = db.Box(0, 0, round(outer_width / dbu), round(outer_height / dbu))
+    for number, width, height in boxes:
+        box = db.Box(0, 0, round(width / dbu), round(height / dbu))
+        cell.shapes(layout.layer(number, FILLER)).insert(box.moved(outer.center() - box.center()))
+    top.fill_region(region, cell.cell_index(), outer.enlarged(margin, margin), None)
+    return [shapes(layout, top, number, FILLER).area() * dbu * dbu for number, _, _ in boxes]
 
 
 def opened(region, half):
@@ -139,6 +144,23 @@ def pieces_of(free, vertical, dbu):
     if not large.is_empty():
         cut = opened(large - stripes(frame, vertical, space, pitch), half_min)
         pieces = pieces.with_bbox_max(0, limit, False) + cut.with_bbox_max(0, limit, False)
+
+    # an opened shape can still narrow across a step, where two corners face each other
+    # diagonally closer than the minimum width, as the kit measures it. A box around each
+    # such neck is cut out with room for the spacing and the rest is opened again, and
+    # shapes that still narrow are dropped
+    minimum = round(FILL_WIDTH_MIN / dbu)
+    for _ in range(NECK_PASSES):
+        necks = pieces.width_check(minimum, False, db.Metrics.Euclidian)
+        if necks.is_empty():
+            break
+        boxes = db.Region()
+        for pair in necks.each():
+            boxes.insert(pair.bbox())
+        pieces = opened(pieces - boxes.sized(space), half_min)
+    narrow = pieces.width_check(minimum, False, db.Metrics.Euclidian).polygons(1)
+    if not narrow.is_empty():
+        pieces = pieces.not_interacting(narrow)
 
     # the cut corners of the sizing steps can reach past the free space at the corners of
     # obstacles, so every shape must lie within it whole
@@ -397,7 +419,7 @@ def main():
         kept_clear = drawn.sized(round((clearance - gap / 2) / dbu)) if clearance > gap / 2 else drawn
         avoid = kept_clear + shapes(layout, top, number, NO_FILL) + slit + pads
         avoid += blocked + trans.sized(round(4.9 / dbu)) + keepout_clear
-        fill(layout, top, frame - avoid, name, number, box_width, box_height, gap)
+        fill(layout, top, frame - avoid, name, [(number, box_width, box_height)], gap)
         metal = (drawn + shapes(layout, top, number, FILLER)) - slit
         report_line(name, layout, Density(die, dbu, []), metal, started)
 
@@ -408,12 +430,17 @@ def main():
         base = db.Layout()
         base.read(base_file)
         base_top = base.cell(top_name)
-        for name in ("Activ", "GatPoly"):
-            base_cell = base.cell(f"dst_fill_{name}")
-            if base_cell is None:
-                print(f"seal_fill: no dst_fill_{name} in {base_file}")
-                sys.exit(1)
-            cell = layout.create_cell(f"dst_fill_{name}")
+        base_cells = []
+        for base_cell in base.each_cell():
+            layers = [base.find_layer(number, FILLER) for number in (ACTIV, GATPOLY)]
+            holds = any(index is not None and not base_cell.shapes(index).is_empty() for index in layers)
+            if base_cell.name.startswith("dst_fill_") and holds:
+                base_cells.append(base_cell)
+        if not base_cells:
+            print(f"seal_fill: no Activ or GatPoly fill cell in {base_file}")
+            sys.exit(1)
+        for base_cell in base_cells:
+            cell = layout.create_cell(base_cell.name)
             cell.copy_shapes(base_cell)
             placed = 0
             for instance in base_top.each_inst():
@@ -422,21 +449,22 @@ def main():
                     array.cell_index = cell.cell_index()
                     top.insert(array)
                     placed += 1
-            number = ACTIV if name == "Activ" else GATPOLY
+            print(f"{base_cell.name} from {placed} placements of the base ({time.time() - started:.0f} s)")
+        for name, number in (("Activ", ACTIV), ("GatPoly", GATPOLY)):
             added = shapes(layout, top, number, FILLER).area() * dbu * dbu
-            print(f"{name:10s} fill {added / 1e6:7.3f} mm2 from {placed} placements of the base ({time.time() - started:.0f} s)")
+            print(f"{name:10s} fill {added / 1e6:7.3f} mm2 from the base")
     else:
-        # active fill only outside every cell outline, pads and macros included, so the
-        # kit's distances to poly, contacts, wells and transistors inside them hold by the
-        # margin
+        # active and poly fill only outside every cell outline, pads and macros included,
+        # so the kit's distances to poly, contacts, wells and transistors inside them hold
+        # by the margin.
+        # Each Activ fill square lies under a GatPoly fill square 0.2 um larger on every
+        # side, because GatPoly fill over Activ fill needs an end cap of 0.18 um (GFil.j);
+        # the 0.9 um gap is above the 0.8 um spacing of GatPoly fill (GFil.c)
         outlines = (cells + pads + macros).sized(round(1.5 / dbu))
-        added = fill(layout, top, frame - outlines - keepout_region, "Activ", ACTIV, 4.0, 4.0, 1.2)
-        print(f"{'Activ':10s} fill {added / 1e6:7.3f} mm2 ({time.time() - started:.0f} s)")
-
-        # the kit spaces GatPoly fill from drawn Activ only, so it may lie over Activ fill;
-        # the outlines' margin covers its 1.1 um to drawn layers and well edges
-        added = fill(layout, top, frame - outlines - keepout_region, "GatPoly", GATPOLY, 4.0, 4.0, 1.2)
-        print(f"{'GatPoly':10s} fill {added / 1e6:7.3f} mm2 ({time.time() - started:.0f} s)")
+        stack = [(GATPOLY, 4.4, 4.4), (ACTIV, 4.0, 4.0)]
+        gatpoly, activ = fill(layout, top, frame - outlines - keepout_region, "ActivGatPoly", stack, 0.9)
+        print(f"{'Activ':10s} fill {activ / 1e6:7.3f} mm2 ({time.time() - started:.0f} s)")
+        print(f"{'GatPoly':10s} fill {gatpoly / 1e6:7.3f} mm2 ({time.time() - started:.0f} s)")
 
     # no-fill markers over the keep-out, so that a fill run after the monitor is merged
     # leaves the square clear as this one does
