@@ -234,7 +234,8 @@ clean pass, of commit 9e931ea (section Second pass).
      - Fill follows the free space of each metal, cut along its routing direction
        within the kit's fill widths and spacing, and the fill script prints each layer's
        global and worst-window density.
-     - ``signoff run``, drc, density rules and the fill's width, spacing and grid rules
+     - ``signoff run``, drc and density rules; ``make check-kit-drc``, the kit's extra
+       rules on the fill layers (width, spacing and the GatPoly end cap over Activ fill)
    * - DR21
      - About 120 spare ``sg13g2_sdfrbp_1`` flops stand in no chain. The three scan checks
        (the chain check of the placed database, the chain and pin map, and the shift

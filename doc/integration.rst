@@ -733,6 +733,11 @@ These parts are not checked:
   path outside them as ideal. It uses average power per mode at the typical corner with
   the nominal extraction, and leaves out dynamic drop, decoupling, the I/O supplies and
   electromigration.
-* The kit's extra DRC rules are left out of a release of this size, and the MBIST fault
-  test does not count at a release, because sign-off counts an extra testbench neither
-  there nor in its netlist simulation.
+* Sign-off leaves the kit's extra DRC rules out at this size and runs none of the kit's
+  recommended rules. ``make check-kit-drc`` runs both, with the main rules, on the fill,
+  no-fill, TRANS and TopMetal2 layers of the whole chip, and the floorplan check holds
+  the spacing beside the wide TopMetal2 supply lines, which the kit's TM2.bR does not
+  find between two wide lines. The extra and recommended rules of the other layers are
+  not run.
+* The MBIST fault test does not count at a release, because sign-off counts an extra
+  testbench neither there nor in its netlist simulation.

@@ -1042,7 +1042,10 @@ Power grid
 
 The grid has Metal1 rails along the rows, TopMetal1 and TopMetal2 straps, and a core
 ring on both layers fed from six core VDD and six core VSS pads, at least one of each on
-every side. Metal5 straps cross each macro's Metal4 supply pins and join TopMetal1.
+every side. Metal5 straps cross each macro's Metal4 supply pins and join TopMetal1. On
+each layer the ring is a 10 um VDD line and a 10 um VSS line 5 um apart, which is the
+kit's spacing beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+(rule TM2.bR).
 
 The static IR drop on each rail must stay within 2% of the supply (24 mV at 1.2 V) at
 1.25 times the worst of three powers: the functional peak, scan shift and all-macro

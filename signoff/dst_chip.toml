@@ -122,7 +122,8 @@ reason = "the test board's 9.5 pF on tdo, with the pad's own 0.25 pF, lies above
 
 # fill is part of the delivered GDS, so its density rules are judged too; the kit's extra
 # rules are left out, as at a release of this size, because on this die one of their six
-# parts ran past an hour on the first full pass (the other five found nothing)
+# parts ran past an hour on the first full pass. make check-kit-drc runs them on the fill
+# and TopMetal2 layers, where they hold the fill's width and end cap
 [decks]
 density = true
 extra_rules = false
