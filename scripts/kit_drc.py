@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """The kit's DRC run, main and extra rules with the recommended ones, on the fill, no-fill,
-TRANS and TopMetal2 layers of the whole chip.
+slit, TRANS, TopMetal2 and pad-opening layers of the whole chip.
 
 Sign-off leaves the kit's extra rules out on a die of this size and runs no recommended
 rule, so the fill rules of the extra deck (AFil, GFil, M1Fil to M5Fil) and TM2.bR are held
@@ -20,8 +20,17 @@ import klayout.db as db
 
 FILLER = 22
 NO_FILL = 23
+SLIT = 24
 TRANS = (26, 0)
 TOPMETAL2 = (134, 0)
+
+# passivation openings and pad markers, which exempt the bond pads' TopMetal2 from the
+# slit rule (Slt.c.TM2)
+PADS = [(9, 0), (41, 0)]
+
+# the kit's bond pad against its I/O cell breaks the recommended Pad.fR, which sign-off
+# notes and does not count either
+NOTED = "Pad.fR"
 
 # rules that must have run, so that an empty report cannot pass
 REQUIRED = ["AFil.a1", "AFil.b", "GFil.b", "GFil.c", "GFil.j", "M1Fil.a1", "M2Fil.a1", "M3Fil.a1",
@@ -37,7 +46,7 @@ def reduced(source, target, top):
     kept = 0
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        keep = info.datatype in (FILLER, NO_FILL) or (info.layer, info.datatype) in (TRANS, TOPMETAL2)
+        keep = info.datatype in (FILLER, NO_FILL, SLIT) or (info.layer, info.datatype) in [TRANS, TOPMETAL2] + PADS
         if not keep:
             layout.clear_layer(index)
         elif info.datatype == FILLER:
@@ -70,6 +79,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--top", default="dst_chip")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--judge", action="store_true", help="read the report of an earlier run in --out again")
     args = parser.parse_args()
 
     deck = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py"
@@ -77,19 +87,27 @@ def main():
         if not path.is_file():
             print(f"FAIL missing {path}")
             sys.exit(1)
-    args.out.mkdir(parents=True, exist_ok=True)
-    layers = args.out / f"{args.top}_fill_layers.gds"
-    reduced(args.gds, layers, args.top)
-
-    # the deck takes all cores for its extra rules, so the run is pinned to the last few
-    last = os.cpu_count() - 1
-    cores = f"{last - args.threads + 1}-{last}"
     run_dir = args.out / "run"
-    command = ["taskset", "-c", cores, os.environ.get("PYTHON_EXE", sys.executable), str(deck),
-               f"--path={layers}", f"--topcell={args.top}", f"--run_dir={run_dir}",
-               f"--mp={args.threads}", "--no_density"]
-    with open(args.out / "run_drc.out", "w") as log:
-        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    status_file = args.out / "run_drc.status"
+    if args.judge:
+        if not status_file.is_file():
+            print(f"FAIL no exit status of an earlier run in {status_file}")
+            sys.exit(1)
+        status = int(status_file.read_text())
+    else:
+        args.out.mkdir(parents=True, exist_ok=True)
+        layers = args.out / f"{args.top}_fill_layers.gds"
+        reduced(args.gds, layers, args.top)
+
+        # the deck takes all cores for its extra rules, so the run is pinned to the last few
+        last = os.cpu_count() - 1
+        cores = f"{last - args.threads + 1}-{last}"
+        command = ["taskset", "-c", cores, os.environ.get("PYTHON_EXE", sys.executable), str(deck),
+                   f"--path={layers}", f"--topcell={args.top}", f"--run_dir={run_dir}",
+                   f"--mp={args.threads}", "--no_density"]
+        with open(args.out / "run_drc.out", "w") as log:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+        status_file.write_text(f"{status}\n")
     print(f"run_drc.py exit status {status}")
 
     # run_drc.py exits 1 on a marker as well, so the verdict is read from its report
@@ -104,17 +122,21 @@ def main():
         print(f"FAIL rule {rule} did not run")
         failed = True
     for rule, places in sorted(counts.items()):
-        if places:
+        if places and rule.startswith(NOTED):
+            print(f"note: {rule}: {len(places)} markers of the kit's bond pad against its I/O cell, "
+                  f"not counted, first {places[0][:100]}")
+        elif places:
             print(f"FAIL {rule}: {len(places)} markers, first {places[0][:100]}")
             failed = True
+    # run_drc.py exits 1 on any marker, noted ones too
     ran = len(counts)
-    if status != 0 and not failed:
+    if status != 0 and not any(counts.values()):
         print(f"FAIL run_drc.py stopped with status {status} and no marker, see {args.out / 'run_drc.out'}")
         sys.exit(1)
     if failed:
         print(f"FAIL kit rules on the fill and TopMetal2 layers, {ran} rules run, see {reports[0]}")
         sys.exit(1)
-    print(f"PASS kit rules on the fill and TopMetal2 layers: {ran} rules run, no marker")
+    print(f"PASS kit rules on the fill and TopMetal2 layers: {ran} rules run, no counted marker")
 
 
 main()
