@@ -37,7 +37,10 @@ that build (run record "Release 1.2"). DR31 to DR35 are covered by the fourth cl
 of release 1.3, ``make signoff`` from a clean checkout of commit 0b59a27, whose sign-off
 and own checks ran a second time on the same build and ended SIGNOFF PASS with every own
 check passing (run record "Release 1.3", section Fourth pass), as they were by the second
-clean pass, of commit 9e931ea (section Second pass).
+clean pass, of commit 9e931ea (section Second pass). The kit's extra fill rules named
+under DR20 are held by ``make check-kit-drc`` from release 1.5 on (run record "Release
+1.5"); before it, sign-off ran the kit's main rules only, which do not hold the minimum
+fill width or the GatPoly end cap over Activ fill.
 
 .. list-table::
    :header-rows: 1

@@ -590,7 +590,8 @@ Hand-off views
    * - GDS with seal ring and fill
      - ``dst_chip.gds``
      - ``views-gds``
-     - sign-off DRC and LVS, keep-out check of the GDS
+     - sign-off DRC and LVS, keep-out check of the GDS; from release 1.5 the kit's
+       extra and recommended rules on the fill and TopMetal2 layers
    * - LEF abstract
      - ``dst_chip.lef``
      - ``views-abstract``
@@ -724,6 +725,15 @@ stitched again and the chain map of the 1.4 views must be used with its IDCODE. 
 at the slow corner. Release 1.4 is signed off by the clean pass of its record, with its
 own checks those of release 1.3. ``signoff run --release`` was not run on it (README,
 section Closed and open).
+
+Release 1.5 is release 1.4 built again with the GatPoly fill overhanging the Activ fill
+by 0.2 um, metal fill at least 1 um wide across every step, and the core ring's two lines
+5 um apart on TopMetal1 and TopMetal2. The netlist, revision, ports, pads and budgets are
+those of release 1.4, and the chains are stitched again, so the chain map of the 1.5
+views must be used. ``signoff run`` on its build ended SIGNOFF PASS, and the own checks
+that ran passed, among them the kit's extra and recommended rules on the fill and
+TopMetal2 layers. Which own checks did not run is listed in the README of the repository,
+section Closed and open.
 
 These parts are not checked:
 

@@ -322,3 +322,13 @@ removes.
      - 0
      - 58,125 (outline count)
      - 1.574
+   * - :doc:`release_1_5`
+     - 5231e26's flow inputs, working checkout; sign-off at 8809682 on that build
+     - full flow, views, sign-off (SIGNOFF PASS), own checks in part (see record)
+     - +0.455 (extracted, all modes, kit Liberty)
+     - 0.00
+     - +0.029
+     - 0
+     - 0
+     - 58,125 (outline count)
+     - 1.574

@@ -71,9 +71,23 @@ clock's mean arrival at the slow corner, setup slack is +0.533 ns and hold slack
 ns, and processing-window power is 38.96 mW. `signoff run --release` was not run on this
 build.
 
-![layout](runs/release_1_4.png)
+Release 1.5 is release 1.4 built again with its layout mended against three of the kit's
+rules that sign-off does not run on a die of this size: each Activ fill square now lies
+under a GatPoly fill square 0.2 um larger (GFil.j), metal fill keeps a width of 1 um
+across every step (M1Fil.a1 to M5Fil.a1), and the core ring's two lines stand 5 um apart
+(TM2.bR). The RTL, revision 4, outline, bond-out and flow are otherwise those of release
+1.4. The flow was run from synthesis for the flow inputs of 5231e26, and `signoff run
+signoff/dst_chip.toml --record` on that build, at 8809682, ended SIGNOFF PASS
+(runs/release_1_5.rst). The kit's rules on the fill and TopMetal2 layers (`make
+check-kit-drc`) pass on it, and so do the floorplan, routing, keep-out, scan shift, IR,
+views, kit master, bond-out, spare, decap, revision, reset and MBIST fault checks. The
+input-window and continuous power, gate enable timing, unit benches and the idle-hold and
+survivor proofs had not finished when this was written. `make signoff` as one command,
+`signoff run --release` and `make check-cases` were not run on this build.
 
-The picture is the final layout of release 1.4 (runs/release_1_4.rst): macros in green,
+![layout](runs/release_1_5.png)
+
+The picture is the final layout of release 1.5 (runs/release_1_5.rst): macros in green,
 scan flops in orange, other cells in black, spare cells in magenta, decap in cyan, the
 keep-out in red.
 
@@ -86,6 +100,7 @@ keep-out in red.
 | 1.2 | 81a9a01 (build of 5e9a476) | SIGNOFF PASS | "Release 1.2", runs/release_1_2.rst | `git checkout 81a9a01`, then `make signoff`, on a full clone: it builds the base from commit 7dff023, checks its fingerprint and applies the patch |
 | 1.3 | 9a824dc (build of 0b59a27) | SIGNOFF PASS; the release run fails its mutant bar (25 of 30 by the chip testbench alone) | "Release 1.3", runs/release_1_3.rst, section Fourth pass | `git checkout 9a824dc`, then `make signoff` builds the base from the RTL |
 | 1.4 | 45ad157 (build of 4efeca1) | SIGNOFF PASS | "Release 1.4", runs/release_1_4.rst | `git checkout 45ad157`, then `make signoff` builds the base from the RTL |
+| 1.5 | fa8f662 (build of 5231e26) | SIGNOFF PASS by `signoff run`; see the release paragraph for the own checks | "Release 1.5", runs/release_1_5.rst | `git checkout fa8f662`, then `make signoff` builds the base from the RTL |
 
 The closure pass built 2aa7b25, and release 1.0 is that build judged again at c9fa8ba.
 The commits in between change no input of a flow stage. `git diff 2aa7b25 c9fa8ba --stat`
@@ -127,45 +142,52 @@ eco/release_1_2; no make target or CI step reads it, and it runs at 81a9a01. The
 fingerprint of the 1.3 files, flow/fingerprint_1_3.txt, belongs to release 1.3 (9a824dc)
 and is read by no stage of the 1.4 build.
 
+Release 1.5 is the build of the flow inputs of 5231e26. The flow ran as `make gds` in a
+working checkout whose flow files were those of 5231e26, and sign-off and the own checks
+ran on that build at 8809682, which changes only the specification, the integration notes,
+the design review and a comment in the sign-off configuration. fa8f662 adds runs/signoff.csv
+from that sign-off and the kit rule check's handling of the slit and pad layers and of
+Pad.fR, which no flow stage reads (`git diff 5231e26 fa8f662 --stat`).
+
 ## Targets and results
 
 "signoff" means `signoff run signoff/dst_chip.toml`; the other checks are the project's
-own. The release 1.3 column comes from its fourth clean pass, `make signoff
-SIGNOFF_ARGS=--record NUM_CORES=8` on a clean checkout of 0b59a27 (runs/release_1_3.rst,
-section Fourth pass). The release 1.4 column comes from `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of 4efeca1, on the stages that a `make
-signoff` of the same flow inputs had built (runs/release_1_4.rst). Both are timed with the
-kit's own Liberty. The figures of releases 1.0 to 1.2 are in their run records.
+own. The release 1.4 column comes from `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout of 4efeca1, on the stages that a `make signoff` of the same flow inputs had built
+(runs/release_1_4.rst). The release 1.5 column comes from `signoff run
+signoff/dst_chip.toml --record` and the own checks, run as separate commands on the build
+of 5231e26's flow inputs (runs/release_1_5.rst). Both are timed with the kit's own
+Liberty. The figures of releases 1.0 to 1.3 are in their run records.
 
-| target | limit | release 1.3 (fourth clean pass of 0b59a27), signed off | release 1.4 (clean pass of 4efeca1), signed off | check |
+| target | limit | release 1.4 (clean pass of 4efeca1), signed off | release 1.5 (build of 5231e26), SIGNOFF PASS, own checks in part | check |
 | --- | --- | --- | --- | --- |
-| core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.678 ns (slow), hold +0.012 ns (fast), kit Liberty | setup +0.533 ns (slow), hold +0.036 ns (fast), kit Liberty | signoff slack |
-| clock pins and port registers | slew at most 150 ps at typical; port registers within 0.5 ns of their clock's mean arrival | passed: 83.53 ps at most (typical); output port registers 0.151 ns, scan port registers 0.086 ns and `tck` port registers 0.327 ns from the mean at the slow corner | passed: 91.63 ps at most (typical); output port registers 0.039 ns, scan port registers 0.112 ns and `tck` port registers 0.321 ns from the mean at the slow corner | signoff clocks |
+| core clock, extracted, four modes, slow, typical and fast | 9.8419 ns | setup +0.533 ns (slow), hold +0.036 ns (fast), kit Liberty | setup +0.455 ns (slow), hold +0.029 ns (fast), kit Liberty | signoff slack |
+| clock pins and port registers | slew at most 150 ps at typical; port registers within 0.5 ns of their clock's mean arrival | passed: 91.63 ps at most (typical); output port registers 0.039 ns, scan port registers 0.112 ns and `tck` port registers 0.321 ns from the mean at the slow corner | passed: 85.66 ps at most (typical); output port registers 0.036 ns, scan port registers 0.121 ns and `tck` port registers 0.322 ns from the mean at the slow corner | signoff clocks |
 | frame processing (`frame_cycles`) | under 1,000,000 cycles | 758,881 | 758,881 | bench, workload |
 | MBIST March C- on ten macros (`mbist_cycles`) | under 50,000 cycles | 20,521, passing on the final netlist | 20,521, passing on the final netlist | bench, mbist; signoff gatesim |
-| MBIST finds a planted fault and names its macro | one macro of each kind | as specified, the netlist run inside `make signoff` | as specified, the netlist run inside `make signoff` | fault test in signoff bench; check-mbist-faults |
-| bench and coverage | 90% of lines and branches | 98.9% of lines, 96.8% of branches, the mixed run in the chip bench | 98.9% of lines, 96.8% of branches | signoff coverage |
-| mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 90% (18 of 20) with the fault test; 83.3% and 85% by the chip bench alone, under the bar at a release | 86.7% (26 of 30) and 90% (18 of 20) with the fault test; 83.3% and 85% by the chip bench alone, under the bar at a release | signoff mutants |
-| final netlist against synthesis and against the RTL | proved | equal to the gated RTL and to its synthesis | equal to the mended RTL and to its synthesis | signoff equiv, rtl |
-| core utilization at the floorplan, outline fixed | 54% | 53.33%, the outline of 1.1; 53.18% by the outline script | 53.34%, the outline of 1.1; 53.20% by the outline script | check-final |
+| MBIST finds a planted fault and names its macro | one macro of each kind | as specified, the netlist run inside `make signoff` | as specified, `check-mbist-faults` on the final netlist | fault test in signoff bench; check-mbist-faults |
+| bench and coverage | 90% of lines and branches | 98.9% of lines, 96.8% of branches | 98.9% of lines, 96.8% of branches | signoff coverage |
+| mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 90% (18 of 20) with the fault test; 83.3% and 85% by the chip bench alone, under the bar at a release | 86.7% (26 of 30) and 90% (18 of 20) with the fault test | signoff mutants |
+| final netlist against synthesis and against the RTL | proved | equal to the mended RTL and to its synthesis | equal to the RTL of 1.4 and to its synthesis | signoff equiv, rtl |
+| core utilization at the floorplan, outline fixed | 54% | 53.34%, the outline of 1.1; 53.20% by the outline script | 53.34%, the outline of 1.1 | check-final |
 | die area and square die | 10.55 to 10.62 mm2, sides within 0.01 um | 3258.36 x 3258.36 um, 10.617 mm2, difference 0 um | 3258.36 x 3258.36 um, 10.617 mm2, difference 0 um | signoff goals |
-| cells | about 52,000 logic cells (sign-off allows up to 96,000) | 47,871 (57,603 synthesized) | 47,860 (57,538 synthesized) | signoff size |
+| cells | about 52,000 logic cells (sign-off allows up to 96,000) | 47,860 (57,538 synthesized) | 47,860 (57,538 synthesized) | signoff size |
 | keep-out 250 x 250 um, nothing below TopMetal1 | clear | clear, the seven markers | clear, the seven markers | check-final, check-keepout-gds |
-| eight scan chains within one flop | 1 flop | 1,652 to 1,653 flops, 158 spare flops left out, shift through every chain | 1,652 to 1,653 flops, 161 spare flops left out, shift through every chain | check-scan |
-| scan-data wirelength | under 8% | 6.17% | 6.14% | check-routed |
-| hold buffers | under 8% of cell area | 4.92% after the ECO stage | 4.79% after the ECO stage | check-routed |
-| static IR drop per rail at 1.25 times each mode | 2% | VDD 1.321% (functional peak), 1.299% (MBIST), 0.850% (shift); VSS 0.950% at most | VDD 1.409% (functional peak), 0.840% (MBIST), 0.961% (shift); VSS 0.944% at most | check-ir, signoff ir |
+| eight scan chains within one flop | 1 flop | 1,652 to 1,653 flops, 161 spare flops left out, shift through every chain | 1,652 to 1,653 flops, 161 spare flops left out, shift through every chain | check-scan |
+| scan-data wirelength | under 8% | 6.14% | 6.13% | check-routed |
+| hold buffers | under 8% of cell area | 4.79% after the ECO stage | 4.79% after the ECO stage | check-routed |
+| static IR drop per rail at 1.25 times each mode | 2% | VDD 1.409% (functional peak), 0.840% (MBIST), 0.961% (shift); VSS 0.944% at most | VDD 1.397% (functional peak), 0.850% (MBIST), 0.960% (shift); VSS 0.942% at most | check-ir, signoff ir |
 | supply pins on their nets | all | all | all | signoff grid |
 | signal wires on TopMetal1 and TopMetal2 | 0 um each | 0 um and 0 um | 0 um and 0 um | signoff goals |
 | slew, capacitance, fanout | Liberty and SDC limits | 37 of 37 items | 37 of 37 items | signoff electrical |
 | parasitics on every loaded net | all | all | all | signoff parasitics |
-| DRC and LVS | clean | 0 DRC markers (main rules and density), LVS 28 of 28; kit LVS deck with black-box SRAMs and pads: match | 0 DRC markers (main rules and density), LVS 28 of 28; kit LVS deck with black-box SRAMs and pads: match | signoff drc, lvs |
-| spare groups | about 120, about 1.5% of cell area, every cell within about 150 um | 158 groups, 2.34%, farthest cell 140.9 um, all tied, open and dont_touch | 161 groups, 2.38%, farthest cell 142.2 um, all tied, open and dont_touch | check-spares |
-| revision bits | twelve tie pairs, values of 1.0 | IDCODE 0x3D570001 and ID 0x0D570102 | IDCODE 0x4D570001 and ID 0x0D570103 | check-revision; signoff bench and gatesim |
-| decap | kept to the final database | 15,680 cells, 161,226 um2, 0.585 nF, all kept | 15,639 cells, 157,842 um2, 0.571 nF, all kept | check-decap |
+| DRC and LVS | clean | 0 DRC markers (main rules and density), LVS 28 of 28; kit LVS deck with black-box SRAMs and pads: match | 0 DRC markers (main rules and density), LVS 28 of 28; the kit's main, extra and recommended rules on the fill, slit, TRANS, TopMetal2 and pad-opening layers: no counted marker (108 Pad.fR markers noted); the kit's LVS deck not run | signoff drc, lvs |
+| spare groups | about 120, about 1.5% of cell area, every cell within about 150 um | 161 groups, 2.38%, farthest cell 142.2 um, all tied, open and dont_touch | 161 groups, 2.38%, all tied, open and dont_touch | check-spares |
+| revision bits | twelve tie pairs, values of 1.0 | IDCODE 0x4D570001 and ID 0x0D570103 | IDCODE 0x4D570001 and ID 0x0D570103 | check-revision; signoff bench and gatesim |
+| decap | kept to the final database | 15,639 cells, 157,842 um2, 0.571 nF, all kept | 15,639 cells, all kept | check-decap |
 | bond-out | that of release 1.0 | that of 1.0 | that of 1.0 | check-bondout |
-| coded frames against an independent decoder | bit-exact | ffmpeg PCM identical on every coded frame | ffmpeg PCM identical on every coded frame | make check-model |
-| workload power at the typical corner | none before release 1.3, which must be at least 20% below release 1.2 in continuous operation and not above it in processing | 38.94 mW processing, 20.83 mW input, 30.97 mW in continuous operation (51% below 1.2, limit 50.85 mW); 28.12 mW over the whole run | 38.96 mW processing, 20.65 mW input, 30.90 mW in continuous operation (limit 50.85 mW); whole run not measured | signoff power, with `-D power_window=` for the windows |
+| coded frames against an independent decoder | bit-exact | ffmpeg PCM identical on every coded frame | ffmpeg PCM identical on every coded frame (continuous integration) | make check-model |
+| workload power at the typical corner | none before release 1.3, which must be at least 20% below release 1.2 in continuous operation and not above it in processing | 38.96 mW processing, 20.65 mW input, 30.90 mW in continuous operation (limit 50.85 mW); whole run not measured | 38.96 mW processing; input window and continuous operation not measured (`check-power-input` did not finish in this pass) | signoff power, with `-D power_window=` for the windows |
 
 ## RTL freeze
 
@@ -318,10 +340,32 @@ Open for release 1.4:
   minutes in Icarus), as did the solver's unit bench at both orders and the correlator's
   with its lag count set to 127 and 128, none of them in a make target.
 
+Closed for release 1.5 (runs/release_1_5.rst): the fill script's GatPoly fill over
+Activ fill with its end cap, its metal fill without narrow necks, and the core ring's 5
+um spacing; `make check-kit-drc`, the kit's main, extra and recommended rules on the fill,
+no-fill, slit, TRANS, TopMetal2 and pad-opening layers of the whole chip, passing on the
+1.5 layout; the floorplan check's TopMetal2 spacing beside the wide supply lines, 5.00 um
+at the least on the 1.5 floorplan; each new check seen to fail on its bad input (by hand;
+`make check-cases` was not run).
+
+Open for release 1.5:
+- the own checks of input-window and continuous power, gate enable timing, unit benches,
+  idle-hold proofs and survivor proofs did not finish on this build;
+- `make signoff` was not run as one command; the flow, sign-off and the own checks ran
+  as separate commands on one build, and `make check-cases`, `make fingerprint`, the
+  kit's LVS deck and `signoff run --release` were not run on it;
+- release 1.5 reads the IDCODE and ID of release 1.4 (revision 4), since only fill and
+  the core ring differ and its chains are those of 1.4 in length; its chain map must be
+  used with its own views.
+
 Open: signoff/pending is empty; the release runs of 1.0, 1.1 and 1.2 passed, that of 1.3
-fails its mutant bar, and that of 1.4 was not run. These were not run or are not judged:
-- the kit's extra DRC rules, which sign-off leaves out of a design of over 10,000 cells,
-  as at a release (one part of them ran over an hour on this die);
+fails its mutant bar, and those of 1.4 and 1.5 were not run. These were not run or are not
+judged:
+- the kit's extra and recommended DRC rules, which sign-off leaves out of a design of
+  over 10,000 cells, as at a release (one part of the extra rules ran over an hour on
+  this die), except on the fill, no-fill, slit, TRANS, TopMetal2 and pad-opening layers,
+  where `make check-kit-drc` runs them from release 1.5 on; the kit's Pad.fR, which its
+  bond pad breaks against its I/O cell, is noted there and not counted, as in sign-off;
 - the fault test counts for the mutant bar only outside a release, because sign-off
   counts an extra bench neither at a release nor in gatesim; its netlist run is the
   project's `check-mbist-faults`, which models the kit's sequential primitives itself
@@ -336,6 +380,16 @@ extracted (found by sign-off's parasitics check on the first 1.1 pass, and trace
 order by analysis). The ECO stage writes such a net's paths again in another order until
 extraction reaches every pin (two nets in the release pass), and the shapes stay as
 routed. Any later step that routes the database again must repeat that loop.
+
+Known issues of delivered releases, found by the kit's decks outside sign-off:
+- the GDS of releases 1.0 to 1.4 breaks GFil.j, since every Activ fill square lies under
+  a GatPoly fill square of the same size, and the kit's minimum metal fill width across
+  steps of the metal fill (M2Fil.a1 to M5Fil.a1 were found in the 1.4 layout);
+- dst_chip:drc:rule/TM2.bR in releases 1.0 to 1.4: the core ring's two 10 um TopMetal2
+  lines run 3 um apart along the south and north edges of the core, two places, against
+  5 um; the kit's deck does not find two wide lines side by side, so sign-off's drc could
+  not show it;
+- release 1.5 mends all three in a new layout; the masks of releases 1.0 to 1.4 keep them.
 
 Known weaknesses, found by analysis and not by a failing check:
 - the clock-tree stage's query of port registers stops eight cells from a pad, buffers
